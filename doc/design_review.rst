@@ -1,0 +1,212 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+statement of work and the plan. They worked concrete cases through it and
+reported faults that they could show. A second reading of the plan against
+the requirements added the E rows. Each row gives the failing case, its
+severity, the fix now in the specification and the test or run that covers
+it. A row whose test or run does not exist yet says so.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A 2:1 tile with code 7 in block rows 0 to 3 and code 1 in rows 4 to
+       7 needs 113 read beats for one bank and 16 for the other when banks
+       are split by rows. The port idles while the light bank decodes, and
+       the tile takes 156 to 179 cycles against 144 at LANES = 8.
+     - high
+     - Banks split the regions as a checkerboard, so each bank carries about
+       half of any tile's detail. See also E1.
+     - bench cases half_detail and checker, intervals printed, half_detail
+       held to the target
+   * - R2
+     - One header cycle per block gives 144 cycles per tile at LANES = 8
+       with nothing left for bank switches, and 288 against 272 at
+       LANES = 4. The packer has the same nine cycles per block.
+     - medium
+     - Every block costs exactly 8 decoder and 8 packer cycles. The next
+       header is parsed ahead, and the packer merges the header with row 0.
+     - bench workload and raw_and_flat, interval held to the target
+   * - R3
+     - At LANES = 4 with "decoder d writes slot d", slots 2 and 3 are never
+       written and blocks 2 and 3 of every region are lost.
+     - medium
+     - Decoder d owns slots d and d+2, and the filter reads slots 0 and 1,
+       then 2 and 3.
+     - the full bench at LANES = 4 and 8 before LANES is set
+   * - R4
+     - Regions of 7, 7, 1 and 1 sectors fetched block after block starve
+       two decoders while the first fills (178 cycles per tile).
+     - medium
+     - Sectors are sent in order of need (sector s of a c-sector block at
+       cycle 8s/c) into input queues of 4 sectors.
+     - bench case regions_7711, interval held to the target
+   * - R5
+     - A block with code 2 whose widths sum to 12 needs 4 sectors. The
+       decoder waits for a sector that was never fetched and the job hangs.
+       A padded code shifts later blocks.
+     - medium
+     - The decoder checks the header against the code, decodes a faulty
+       block as zero with an error flag, and always consumes exactly the
+       fetched sectors.
+     - bench case faults (short and padded codes, S = 28 under code 7,
+       codes 9 to 15, a width above 8)
+   * - R6
+     - rst_n in mid-job with about 90 beats outstanding: the L2 returns
+       stale beats after the reset and the next job takes one as its
+       metadata.
+     - high
+     - rst_n also resets the L2 link, which drops owed responses and
+       unaccepted writes. The ports stay quiet until two cycles after the
+       synchronized reset.
+     - bench run with rst_n alone in mid-job, then a new job; the memory
+       model flags any transfer in the reset window
+   * - R7
+     - With toggle synchronizers, a core reset after an odd number of jobs
+       replays the last start, and a fabric reset makes the idle core start
+       with cleared bases.
+     - high
+     - Start and done are a four-phase request and acknowledge of levels.
+       Each domain's reset state crosses to the other, and either reset
+       clears the pair.
+     - bench runs with each reset alone at idle and in mid-job, after odd
+       and even job counts, then a new job
+   * - R8
+     - hresetn in mid-job clears the bases that the running core reads.
+     - high
+     - The core copies the configuration at the start request. BUSY is set
+       by the START write and clears only on the core's idle level.
+       Configuration writes while BUSY are ignored and flagged.
+     - bench run with hresetn alone in mid-job (job correct, no DONE) and a
+       configuration write while BUSY
+   * - R9
+     - rst_n held for 20 cycles drops about 12 beats of the neighbour's bus.
+     - medium
+     - Neither reset touches the pass-through stages, and their valid bits
+       follow pt_in_valid.
+     - every bench run checks pt_out against pt_in, through both resets
+   * - R10
+     - Unit clock gates closed during reset leave the flops behind them
+       unknown, including u_enc_l1's write valid.
+     - medium
+     - Every gate is enabled while its domain is in reset, and the reset
+       lasts two cycles beyond that.
+     - four-state simulation with no control output unknown after reset
+       (not built yet)
+   * - R11
+     - The first AHB write after hresetn has its address phase while a
+       synchronizer still holds reset and is lost.
+     - medium
+     - hresetn is deasserted in step with hclk and used directly as a timed
+       synchronous reset (45% budget).
+     - bench access in the first cycle after hresetn ends
+   * - R12
+     - Port and pass-through registers seemed to miss their output budgets
+       by up to 147 ps once insertion delay was counted.
+     - low
+     - Budgets count from the mean clock arrival. All port registers are in
+       the top on one balanced branch with the pass-through flops.
+     - sign-off timing and clocks at both levels (not run yet)
+   * - R13
+     - mipg_omd cannot reach the arbiter behind mem_wr1, because no top wire
+       may cross u_enc_l23.
+     - medium
+     - A north strip of about 15 um above both partitions holds the
+       write-port registers and the arbiter.
+     - top placement and global route with no route over a partition; the
+       floorplan check (not built yet)
+   * - R14
+     - A 50 ps clock lead to the SRAMs shrinks to 23 ps at FF while their
+       50 ps hold stays, and 3,252 SRAM inputs miss hold by about 14 ps.
+     - medium
+     - The SRAM clock branch leads by about 90 ps at SS, so that it keeps
+       at least 40 ps at FF.
+     - sign-off hold at FF on every SRAM pin and the count of hold buffers
+       on SRAM inputs (not run yet)
+   * - R15
+     - LANES = 8 comes to about 105,000 cells against about 80,000, and
+       LANES = 4 to about 67,000.
+     - medium
+     - The first synthesis counts cells by unit at both values and sets
+       LANES to the nearer one.
+     - trial synthesis record in runs/
+   * - R16
+     - 25 gate levels of LVT take 600 ps against 510 ps of logic time, so
+       the filter tables would go largely SLVT and break the 32% limit.
+     - medium
+     - Stages are planned at about 18 LVT levels. SLVT is kept for the
+       packer loop and the port paths.
+     - placed timing at SS within 5% of the period; Vt mix on the routed
+       netlist (not run yet)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - At LANES = 8, repeated tiles with 1-sector blocks in the top half and
+       7-sector blocks in the bottom half average 2:1 in both banks, yet in
+       Morton order each bank sees four light regions and then four heavy
+       ones. The queues let the port run only 8 beats ahead, so each bank
+       takes about 80 cycles and the tile about 160 against 144.
+     - high
+     - At LANES = 4 a raw region needs 16 beats in 16 decode cycles, so the
+       port always keeps up and the interval holds for every tile. The
+       specification states the LANES = 8 limitation, and LANES is set by
+       the trial synthesis.
+     - bench case half_detail, interval held to the target
+   * - E2
+     - After hresetn alone, BUSY reads 0 while the core still runs job 1.
+       Software writes job 2 and START, and either job 1 takes job 2's
+       bases or job 2 sees BUSY clear too early.
+     - high
+     - The core's busy level is synchronized into hclk by flops that
+       hresetn does not reset and is part of BUSY. START and configuration
+       writes are refused while it is set.
+     - bench run with hresetn in mid-job, then START and configuration
+       writes while the old job runs
+   * - E3
+     - hresetn one hclk cycle after START clears the configuration while
+       the core is copying it, and the core runs a job with cleared or mixed
+       addresses.
+     - high
+     - After the copy the core waits four clk cycles and starts only if the
+       synchronized request stayed high. Otherwise it discards the copy.
+     - bench run with hresetn one cycle after START
+   * - E4
+     - Level N+3 of a 12x12-tile surface has code 0 blocks outside the
+       surface. Used as the source of a second pass, it would set the
+       decode error although it is correct.
+     - medium
+     - Code 0 is a legal block without data: nothing is fetched, it decodes
+       as zero and sets no error. Codes 9 to 15 stay faults.
+     - bench case code0_source (no error expected)
+   * - E5
+     - rst_n low for two clk edges: our ports clear only at the third edge,
+       by when the L2 may accept a read that the core then forgets, and its
+       response is taken by the next job.
+     - medium
+     - The interface states that the L2 accepts nothing and discards owed
+       responses for as long as rst_n is low, and that rst_n stays low for
+       at least eight clk cycles, so the ports are quiet before it rises.
+     - bench memory model flags any port activity in the reset window;
+       rst_n in mid-job then a new job
