@@ -1,0 +1,2 @@
+../../rtl/mipg_dec.v
+mipg_dec_tb.sv
