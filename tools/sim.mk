@@ -1,0 +1,61 @@
+# Testbench builds and runs: the simulator (poppy) and Verilator
+#
+#   make -f tools/sim.mk sim              every run in the simulator
+#   make -f tools/sim.mk sim-workload     one run in the simulator
+#   make -f tools/sim.mk vsim             every run in Verilator
+#   make -f tools/sim.mk vsim-workload    one run in Verilator
+
+SIM_DIR     ?= build/tb
+SIM_THREADS ?= 4
+SIM_RTL     ?= $(sort $(wildcard rtl/*.v))
+SIM_MODELS  ?= $(sort $(wildcard tb/models/*.v))
+SIM_BENCH   ?= tb/mipg_tb_mem.sv tb/mipg_tb_ahb.sv tb/mipg_tb_pt.sv tb/mipg_tb.sv
+SIM_FILES    = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+
+# Runs: name and plusargs
+SIM_RUNS = workload quarter idle detail faults sizes1 sizes2 core_reset fabric_reset ahb stalls
+ARGS_workload     = +test=workload
+ARGS_quarter      = +test=quarter
+ARGS_idle         = +test=idle
+ARGS_detail       = +test=detail
+ARGS_faults       = +test=faults +seed=3
+ARGS_sizes1       = +test=sizes +seed=1
+ARGS_sizes2       = +test=sizes +seed=2
+ARGS_core_reset   = +test=core_reset +seed=4
+ARGS_fabric_reset = +test=fabric_reset +seed=5
+ARGS_ahb          = +test=ahb +seed=6
+ARGS_stalls       = +test=stalls +seed=7
+SIM_PERIOD        = +period_ns=0.68
+
+.PHONY: sim vsim sim-build vsim-build
+
+# poppy: compiles and runs in one step, four-state
+$(SIM_DIR)/files.f: $(SIM_FILES) | $(SIM_DIR)
+	printf '%s\n' $(SIM_FILES) > $@
+
+$(SIM_DIR):
+	mkdir -p $@
+
+sim-%: $(SIM_DIR)/files.f
+	poppy sim -f $(SIM_DIR)/files.f --top mipg_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	  --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy --seed 1 \
+	  $(ARGS_$*) $(SIM_PERIOD) > $(SIM_DIR)/sim.$*.log 2>&1; \
+	  grep -E '^(ERROR|BENCH|FIGURE)' $(SIM_DIR)/sim.$*.log | head -n 12; grep -q '^BENCH PASS' $(SIM_DIR)/sim.$*.log
+
+sim: $(addprefix sim-,$(SIM_RUNS))
+
+# Verilator: the build that sign-off uses
+VSIM_BIN = $(SIM_DIR)/verilator/mipg_tb
+
+$(VSIM_BIN): $(SIM_FILES) | $(SIM_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module mipg_tb -Mdir $(SIM_DIR)/verilator -o mipg_tb $(SIM_FILES) \
+	  > $(SIM_DIR)/verilator.build.log 2>&1 || (tail -n 30 $(SIM_DIR)/verilator.build.log; exit 1)
+
+vsim-build: $(VSIM_BIN)
+
+vsim-%: $(VSIM_BIN)
+	/usr/bin/time -f '$* %e s' $(VSIM_BIN) $(ARGS_$*) $(SIM_PERIOD) > $(SIM_DIR)/vsim.$*.log 2>&1; \
+	  grep -E '^(ERROR|BENCH|FIGURE)' $(SIM_DIR)/vsim.$*.log | head -n 12; grep -q '^BENCH PASS' $(SIM_DIR)/vsim.$*.log
+
+vsim: $(addprefix vsim-,$(SIM_RUNS))
