@@ -1,7 +1,7 @@
 // Estragon-MIPG top level: port registers, skid buffers, the write port 1
 // arbiter, the reset synchronizer and the unit clock gates around the units.
 module mipg #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,
