@@ -147,7 +147,9 @@ Offset  Name            Access Fields
 ======= =============== ====== =========================================================
 
 Unused bits read as zero. All registers reset to zero with hresetn, except
-that BUSY follows the job as described below.
+that BUSY follows the job as described below. A read in the cycle after a
+write to the same register returns the new value. When the hardware sets a
+status bit in the same cycle as software clears it, the bit is set.
 
 irq is IRQ_STATUS.DONE and IRQ_ENABLE.DONE_EN, from a register.
 

@@ -157,10 +157,9 @@ at the right or bottom edge of the surface) get code 0, and none of their
 sectors is written. Every metadata sector of every output level is written
 exactly once per job, and whole.
 
-Writes to different sectors may come in any order. Every data sector of an
-output block is accepted by the write port before that block's code reaches
-the metadata sector, and every metadata sector is accepted before the done
-interrupt is raised.
+Writes to different sectors may come in any order on either port, also a
+metadata sector ahead of the data sectors of its blocks. Every sector of the
+job has been accepted by the L2 before the done interrupt is raised.
 
 Job control
 -----------
@@ -177,8 +176,11 @@ cover the case where hresetn clears the request right after the START write:
 the request then falls at the core within three clk cycles of the copy, so a
 copy taken from half-reset registers is never used.
 
-When the job has finished (every data and metadata sector accepted by the
-write ports), the core raises the acknowledge level. The fabric sees it,
+When the job has finished (the last metadata sector sent, both encoders
+idle and every write port empty), the core raises the acknowledge level. A
+job that ends while the request is already low (after an hresetn) ends
+without an acknowledge. The core clears its decode error flag at each
+configuration copy. The fabric sees it,
 sets the DONE interrupt status and drops the request. The core then drops
 the acknowledge. BUSY reads 1 from the START write until the synchronized
 acknowledge and the synchronized core busy level are both low again.
@@ -394,9 +396,12 @@ cascade takes each region's N+1 block as it is completed.
 - N+1: the collector forms the region's N+1 block as eight words and sends
   them to u_enc_l1, halves of a pair on consecutive cycles.
 - N+2: the region's quarter is two words of one half of one N+2 block
-  (``h = rx mod 2``, ``k = 2*(ry mod 2) + j``). The four N+2 blocks of a
-  tile are in assembly in u_enc_l23 from the first bank-A region to the
-  last bank-B region.
+  (``h = rx mod 2``, ``k = 2*(ry mod 2) + j``), sent as the region
+  completes them. The other half of each pair comes from the other bank,
+  so N+2 halves do not arrive on consecutive cycles. The four N+2 blocks of
+  a tile are in assembly in u_enc_l23 from the first bank-A region to the
+  last bank-B region, under tags 0 to 3 (``2*(ry >> 1) + (rx >> 1)``).
+  The N+3 block takes tag 4 or 5 by the tile's parity.
 - N+3: the eight pieces of bank A are held until bank B supplies their
   neighbours, and then sent as the N+3 block's eight words.
 

@@ -1,0 +1,171 @@
+Floorplan
+=========
+
+The block is laid out in two levels. The encoder, ``mipg_enc``, is
+hardened on its own and placed twice in the top, ``mipg``: ``u_enc_l23`` in
+the north-west corner and ``u_enc_l1`` mirrored in the north-east corner.
+Everything else follows the data. Read data enters at the middle of the
+north edge, fans out to the tile-buffer slices along the south edge, comes
+back north through the cascade and leaves through the encoders and the two
+write ports, which sit above them.
+
+.. image:: images/mipg_place.png
+   :width: 600
+
+Sizing
+------
+
+Both levels are sized by one rule. The core holds the standard cells,
+counted with the scan flops that replace the plain ones after the
+floorplan, and the SRAMs, at 62% utilization over all levels::
+
+   core area = (cell area after scan + macro area) / 0.62
+
+The floorplan scripts measure the cell area on the synthesized netlist,
+taking each ``DFFHQNx<n>`` at the area of its ``SDFHx<n>`` twin, so the
+outline follows the netlist until it is frozen. The figures below are from
+the first synthesis at LANES = 8.
+
+================================= =========== ===========
+Area (um2)                        mipg_enc    mipg
+================================= =========== ===========
+cells after scan, own level       4,012       24,650
+SRAMs, own level                  3,112       13,151
+partitions' contents (2 x 7,124)  .           14,249
+sum                               7,124       52,050
+core at 62%                       11,490      83,950
+core as built                     11,505      85,566
+================================= =========== ===========
+
+The top's core is a 1.6:1 rectangle with its long edges north and south.
+Its height is rounded up to the 2.16 um step on which macros are placed
+(below), and the width follows as 1.6 times the height on a 0.432 um step:
+231.12 x 370.22 um. A margin of 1.08 um all round takes the pins, so the die
+is 233.28 x 372.38 um.
+
+The first estimate in the plan was 285 x 178 um, for about 80,000 cells in
+all. Synthesis gives 155,874 cells in the top and 20,324 in each encoder,
+which is what the larger outline holds. At LANES = 4 the top synthesizes to
+98,035 cells.
+
+Encoder partition
+-----------------
+
+The encoder's height is set first, so that two of them fit side by side in
+the top's north band with room between them for the read port. At 97.2 um
+(360 rows) the width comes to 118.37 um, and the two blocks take 237 um of
+the top's 370.
+
+The two staging SRAMs stand upright at the west and east ends of the core,
+flush with its edge, with their pins turned to the logic between them (the
+west one mirrored). The channel between them is 49 um wide, and bands of
+logic about 25 um high run above and below them across the whole width.
+Write-port outputs (``wr_*``) leave on the north edge towards the top's
+port registers. All other pins, the word input, the code output and the
+controls, are on the south edge, where the cascade and the output metadata
+unit are. Both groups stay within the channel.
+
+The partition routes signals on M2 to M6. Its grid ends on M7, whose straps
+are its supply pins, and its abstract blocks M1 to M7 over the whole
+outline, so that no wire of the top crosses it.
+
+Top
+---
+
+The top's core has three bands.
+
+North band
+   A strip of 15.12 um along the north edge holds the write-port registers
+   and the port 1 arbiter, so that the output metadata unit reaches
+   ``mem_wr1`` along it. The partitions stand directly below the strip in
+   the two corners. Between them, under the strip, stand the two metadata
+   SRAMs, 40 um apart with their pins turned towards each other: the output
+   metadata SRAM towards ``u_enc_l23`` and write port 1, the source
+   metadata SRAM towards the request unit. The read port's registers and
+   the request unit fill the space between them.
+
+South band
+   Slot ``s`` of the tile buffer feeds lanes ``2s`` and ``2s+1``, so its two
+   SRAMs form a slice with one decoder and two lanes, and the 1024-bit read
+   path never leaves its slice. The core is cut into LANES/2 slices. Each
+   slice stacks its SRAMs in a column on the south core edge with their
+   pins towards the slice's logic: on the west side of the slice in the
+   west half of the core and on the east side in the east half, so that the
+   two middle slices share one wide stretch of logic. At LANES = 4 a slice
+   holds slots ``s`` and ``s+2`` in two columns, one at each side.
+
+Middle band
+   The cascade and the N+1 collector sit between the SRAM columns and the
+   partitions, a band of about 20 um that widens into the gaps between the
+   columns.
+
+The floorplan script finds every macro by its master and instance name
+(``g_slot[s].u_bank_a`` and ``u_bank_b`` in the tile buffer, ``u_omd`` and
+``u_rq`` for the metadata SRAMs, ``u_enc_l1`` and ``u_enc_l23``), so the
+same script serves both values of LANES.
+
+Macros are placed on a 2.16 um step in y, where the 0.27 um rows and the
+0.048 um M4 tracks of their pins meet, and on a 0.432 um step in x, rounded
+towards the inside of the core. Rows stop 2.16 um short of every top-level
+macro and 1.08 um short of the partition's SRAMs. Taps are at most 25 um
+apart, against the kit's 30 um limit.
+
+Pins
+----
+
+========== ===================================== ==============================
+Edge       Ports                                 Where
+========== ===================================== ==============================
+north      ``mem_rd_*``, ``clk``, ``rst_n``      100 um centred on the middle
+north      ``mem_wr1_*``                         above ``u_enc_l23``
+north      ``mem_wr0_*``                         above ``u_enc_l1``
+south      ``ahb_*``, ``hclk``, ``hresetn``,     the widest stretch of logic
+           ``irq``, ``scan_*``                   between SRAM columns
+west       ``pt_in_*``                           4 to 90 um above the core edge
+east       ``pt_out_*``                          level with the matching
+                                                 ``pt_in`` bit
+========== ===================================== ==============================
+
+North and south pins are on M5 and M7, west and east pins on M4 and M6.
+Each ``pt_out`` bit is placed as the mirror image of its ``pt_in`` bit, so
+the neighbours on both sides can abut. The pass-through wires run east and
+west on M4 and M6, and over the SRAM columns on M6, since the SRAMs block
+only M1 to M4.
+
+Power grid
+----------
+
+======= ============ ========== ============================================
+Layer   Width (um)   Pitch (um) Use
+======= ============ ========== ============================================
+M1, M2  0.018        0.54       rails along the rows
+M5      0.12         5.4        straps, also over the SRAMs' M4 supply pins
+M6      0.288        5.4        straps
+M7      0.544        10.8       straps, the partition's supply pins
+M8      1.6          25         top only, across the partitions
+M9      1.6          25         top only, fed from the bumps
+======= ============ ========== ============================================
+
+The vias between M6 and M7 are set 78 nm apart and those between M8 and M9
+114 nm apart, because the default arrays break the via spacing rule. The
+kit gives M8 and M9 no resistance, so the flow sets 8.4 and 8.9 mohm per
+square for them.
+
+The static drop is shared between the levels, 2.5% of the supply at the top
+and 0.5% inside the partition, because the two add up. The top is fed at
+points on the M9 straps under bumps at a pitch of 50 um for each rail, the
+VSS bumps shifted by half a pitch, which is what the drop analysis takes as
+its sources. The partition is fed through its M7 pins, under the top's M8
+straps.
+
+Scan
+----
+
+The top has 16 chains: chains 0 to 14 hold the clk flops, and each of the
+two encoders' own chains joins one of them as a single link, and chain 15
+holds the hclk flops. Each encoder has two chains of its own. The chains are
+stitched by location after the first global placement. A clock domain is
+cut into as many vertical bands as it has chains, and each chain runs north
+through the west half of its band and back south through the east half, so
+that both of its ends are near the scan ports on the south edge. No chain
+ends on the first stage of a synchronizer.
