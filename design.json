@@ -13,6 +13,7 @@
     "rtl/mipg_enc_pack.v",
     "rtl/mipg_enc_out.v",
     "rtl/mipg_enc.v",
+    "rtl/mipg_rq_fifo.v",
     "rtl/mipg_rq.v",
     "rtl/mipg_dec.v",
     "rtl/mipg_tbuf.v",

@@ -30,6 +30,7 @@
       "rtl/mipg_sync.v",
       "rtl/mipg_sram_256x32.v",
       "rtl/mipg_skid.v",
+      "rtl/mipg_rq_fifo.v",
       "rtl/mipg_rq.v",
       "rtl/mipg_dec.v",
       "rtl/mipg_tbuf.v",

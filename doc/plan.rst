@@ -342,15 +342,15 @@ sector with the smallest need time goes first, ties to the lower block.
 Consecutive sectors are paired two to a beat, across block, region and tile
 boundaries, so odd sector counts waste no beat. Responses return in order,
 and a beat is taken only when both of its sectors have room in their
-decoders' input queues (4 sectors each).
+decoders' input queues (8 sectors each).
 
 At LANES = 4 the port always keeps up: a region takes 16 decode cycles,
 and even a raw region (32 sectors) needs only 16 beats, so the interval holds
 for every tile. At LANES = 8 a region takes 8 decode cycles, and the port can
 run ahead of the decoders only by their input queues. A tile that averages
 2:1 but whose regions in a bank are light first and heavy last (flat top
-half, detailed bottom half) then takes about 160 cycles against 144, and so
-does a tile with its detail on one colour of the checkerboard. This is one
+half, detailed bottom half) then takes about 156 cycles against 144, and a
+tile with its detail on one colour of the checkerboard about 171. This is one
 of the reasons for the choice of LANES recorded with the trial synthesis.
 
 Encoder

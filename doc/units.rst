@@ -77,7 +77,7 @@ tile_y         8      source tile row
 Request unit to decoders
 ------------------------
 
-Block descriptors go through a FIFO of 4 per decoder, in the order in which
+Block descriptors go through a FIFO of 8 per decoder, in the order in which
 the decoder handles its blocks: for each half tile, region ranks 0 to 7, and
 at LANES = 4 blocks ``d`` and ``d+2`` of each region in that order.
 
@@ -107,8 +107,8 @@ dq_push1[d]    1      push sector 1 (bits 511..256) into decoder d;
 dq_pop[d]      1      from the decoder: one sector left its queue
 ============== ====== ===============================================
 
-The queue holds 4 sectors. The request unit keeps a credit count for each
-queue (4 at reset, less each push, plus each pop) and pushes only into free
+The queue holds 8 sectors. The request unit keeps a credit count for each
+queue (8 at reset, less each push, plus each pop) and pushes only into free
 entries. Metadata sectors go to the request unit's own SRAM.
 
 Decoders to tile buffer

@@ -1,4 +1,4 @@
-// Block decoder. Sectors arrive in a four-entry queue and every block runs
+// Block decoder. Sectors arrive in an eight-entry queue and every block runs
 // through one row datapath in exactly eight row cycles: a byte shift out of
 // the two head sectors, a shift per pixel, then a shift per channel with the
 // base add. Raw blocks pass as pixels of widths 8 and bases 0, and blocks
@@ -35,31 +35,44 @@ module mipg_dec #(
 );
 
   // Input queue
+  // The two head sectors form the row window and sit in fixed registers, so
+  // the byte shift has no read multiplexer in front of it. Sectors behind
+  // them wait in a ring of six. Every push is written to the ring, and a
+  // sector that goes straight to a head is passed over by the ring's read
+  // pointer, so the ring's write side never waits on this cycle's consume.
 
-  reg  [1:0]    wr_ptr;
-  reg  [1:0]    rd_ptr;
-  reg  [2:0]    avail;
-  reg  [2:0]    pop_owed;
-  wire [1023:0] queue;
-  wire [1:0]    wr_ptr_next = wr_ptr + 2'd1;
-  wire [1:0]    push_count = {1'b0, dq_push0} + {1'b0, dq_push1};
+  localparam [3:0] RING = 4'd6;
 
-  genvar entry;
-  generate
-    for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue
-      reg  [255:0] sector;
-      wire         load_lo = dq_push0 && (wr_ptr == entry);
-      wire         load_hi = dq_push1 && ((dq_push0 ? wr_ptr_next : wr_ptr) == entry);
+  reg  [255:0] head0;
+  reg  [255:0] head1;
+  reg  [2:0]   ring_wr;
+  reg  [2:0]   ring_rd;
+  reg  [3:0]   avail;
+  reg  [3:0]   pop_owed;
+  reg  [255:0] ring [0:RING-1];
 
-      always @(posedge clk) begin
-        if (load_lo || load_hi) begin
-          sector <= load_lo ? rsp_data[255:0] : rsp_data[511:256];
-        end
-      end
-
-      assign queue[256*entry +: 256] = sector;
+  function [2:0] ring_step;
+    input [2:0] pointer;
+    begin
+      ring_step = ({1'b0, pointer} == RING - 4'd1) ? 3'd0 : pointer + 3'd1;
     end
-  endgenerate
+  endfunction
+
+  wire [2:0]   ring_wr_next = ring_step(ring_wr);
+  wire [2:0]   ring_rd_next = ring_step(ring_rd);
+  wire [1:0]   push_count = {1'b0, dq_push0} + {1'b0, dq_push1};
+  wire [255:0] push_first = dq_push0 ? rsp_data[255:0] : rsp_data[511:256];
+  wire [255:0] ring_out0 = ring[ring_rd];
+  wire [255:0] ring_out1 = ring[ring_rd_next];
+
+  always @(posedge clk) begin
+    if (dq_push0 || dq_push1) begin
+      ring[ring_wr] <= push_first;
+    end
+    if (dq_push0 && dq_push1) begin
+      ring[ring_wr_next] <= rsp_data[511:256];
+    end
+  end
 
   // Next block, descriptor
 
@@ -112,28 +125,34 @@ module mipg_dec #(
   // A row of S bytes needs the head sector, and the next one too when it
   // runs past the head. After the last row, and all through a block of
   // width zero, the block's remaining sectors are taken as they arrive.
+  // We take at most two sectors a cycle, as many as the heads can be
+  // refilled with, so a padded block with more than two sectors left at
+  // its last row runs a cycle longer for every further two.
 
   wire [5:0] f_end = {1'b0, f_off} + f_size;
   wire       f_span = (f_end > 6'd32);
-  wire [2:0] f_need = (f_size == 6'd0) ? 3'd0 : (f_span ? 3'd2 : 3'd1);
+  wire [3:0] f_need = (f_size == 6'd0) ? 4'd0 : (f_span ? 4'd2 : 4'd1);
   wire       row_go = f_valid && !f_row[3] && tb_free[f_bank] && (avail >= f_need);
   wire       f_drain = f_valid && ((f_size == 6'd0) || f_row[3] || (row_go && (f_row == 4'd7)));
-  wire [3:0] drain_count = (f_rem < {1'b0, avail}) ? f_rem : {1'b0, avail};
-  wire [2:0] consume = f_drain ? drain_count[2:0] : {2'b00, row_go && f_end[5]};
+  wire       drain_two = (f_rem >= 4'd2) && (avail >= 4'd2);
+  wire       drain_one = (f_rem != 4'd0) && (avail != 4'd0);
+  wire [1:0] drain_count = drain_two ? 2'd2 : {1'b0, drain_one};
+  wire [1:0] consume = f_drain ? drain_count : {1'b0, row_go && f_end[5]};
   wire [3:0] f_row_next = f_row + {3'b000, row_go};
-  wire [3:0] f_rem_next = f_rem - {1'b0, consume};
+  wire [3:0] f_rem_next = f_rem - {2'b00, consume};
   wire       f_finish = f_valid && f_row_next[3] && (f_rem_next == 4'd0);
 
   // Header parse
   // The next header sits right behind the sectors that the row stage still
   // holds. It is parsed on the cycle that the block is loaded, which is the
-  // cycle of the previous block's last row.
+  // cycle of the previous block's last row. That cycle consumes all that
+  // is left of the block, at most two sectors, so the header is in a head
+  // or at the front of the ring.
 
   wire        h0_compressed = (h0_code != 4'd0) && (h0_code < 4'd8);
   wire [3:0]  hdr_gap = f_valid ? f_rem : 4'd0;
-  wire        hdr_here = ({1'b0, avail} > hdr_gap);
-  wire [1:0]  hdr_entry = rd_ptr + hdr_gap[1:0];
-  wire [47:0] hdr = queue[256*hdr_entry +: 48];
+  wire        hdr_here = (avail > hdr_gap);
+  wire [47:0] hdr = hdr_gap[1] ? ring_out0[47:0] : (hdr_gap[0] ? head1[47:0] : head0[47:0]);
 
   wire [3:0]  width_r = hdr[35:32];
   wire [3:0]  width_g = hdr[39:36];
@@ -148,19 +167,54 @@ module mipg_dec #(
 
   assign f_load = h0_valid && (!f_valid || f_finish) && (!h0_compressed || hdr_here);
 
+  // Queue update
+  // The ring holds whatever is left beyond the two heads, and its read
+  // pointer is set back from the write pointer by that count.
+
+  wire [3:0] avail_left = avail - {2'b00, consume};
+  wire [3:0] avail_next = avail_left + {2'b00, push_count};
+  wire [3:0] beyond_heads = avail_next - 4'd2;
+  wire [3:0] ring_held = (avail_next > 4'd2) ? beyond_heads : 4'd0;
+  wire [2:0] ring_wr_new = (push_count == 2'd2) ? ring_step(ring_wr_next)
+                         : ((push_count == 2'd1) ? ring_wr_next : ring_wr);
+  wire [3:0] ring_rd_sum = {1'b0, ring_wr_new} + RING - ring_held;
+  wire [3:0] ring_rd_wrap = ring_rd_sum - RING;
+  wire       pop_now = (pop_owed != 4'd0) || (consume != 2'd0);
+
   always @(posedge clk) begin
     if (rst) begin
-      wr_ptr <= 2'd0;
-      rd_ptr <= 2'd0;
-      avail <= 3'd0;
-      pop_owed <= 3'd0;
+      ring_wr <= 3'd0;
+      ring_rd <= 3'd0;
+      avail <= 4'd0;
+      pop_owed <= 4'd0;
       dq_pop <= 1'b0;
     end else begin
-      wr_ptr <= wr_ptr + push_count;
-      rd_ptr <= rd_ptr + consume[1:0];
-      avail <= avail + {1'b0, push_count} - consume;
-      dq_pop <= (pop_owed != 3'd0) || (consume != 3'd0);
-      pop_owed <= pop_owed + consume - {2'b00, (pop_owed != 3'd0) || (consume != 3'd0)};
+      ring_wr <= ring_wr_new;
+      ring_rd <= (ring_rd_sum >= RING) ? ring_rd_wrap[2:0] : ring_rd_sum[2:0];
+      avail <= avail_next;
+      dq_pop <= pop_now;
+      pop_owed <= pop_owed + {2'b00, consume} - {3'b000, pop_now};
+    end
+  end
+
+  // Head refill: from the heads and the ring front after a consume, or
+  // straight from the pushed sectors once those run out.
+
+  wire [255:0] shift0 = consume[1] ? ring_out0 : head1;
+  wire [255:0] shift1 = consume[1] ? ring_out1 : ring_out0;
+
+  always @(posedge clk) begin
+    if (avail_left == 4'd0) begin
+      head0 <= push_first;
+    end else if (consume != 2'd0) begin
+      head0 <= shift0;
+    end
+    if (avail_left == 4'd0) begin
+      head1 <= rsp_data[511:256];
+    end else if (avail_left == 4'd1) begin
+      head1 <= push_first;
+    end else if (consume != 2'd0) begin
+      head1 <= shift1;
     end
   end
 
@@ -217,8 +271,7 @@ module mipg_dec #(
 
   // Byte shift out of the two head sectors
 
-  wire [1:0]   rd_ptr_next = rd_ptr + 2'd1;
-  wire [511:0] window = {queue[256*rd_ptr_next +: 256], queue[256*rd_ptr +: 256]};
+  wire [511:0] window = {head1, head0};
   wire [511:0] window_shift = window >> {f_off, 3'b000};
 
   reg          r1_valid;

@@ -49,6 +49,11 @@ module mipg_rq #(
   localparam NDEC = LANES / 2;
   localparam WIDE = (LANES == 8);
   localparam RECORD_DEPTH = 64;
+  localparam [3:0] QUEUE_DEPTH = 4'd8;
+
+  // Eight descriptors a decoder let the fetch run up to eight blocks (64
+  // decode cycles) ahead of the decoders, which hides the read latency.
+  localparam [3:0] BD_DEPTH = 4'd8;
 
   // Destination codes in the beat record
   localparam [2:0] DEST_MD = 3'd4;
@@ -167,8 +172,8 @@ module mipg_rq #(
 
   wire [1:0] read_rx = {read_rank[1], read_rank[0] ^ read_half};
   wire [1:0] read_ry = {read_rank[2], read_rank[0]};
-  wire [2:0] region_free;
-  wire       region_room = ({1'b0, region_held} < region_free);
+  wire [3:0] region_free;
+  wire       region_room = ({2'b00, region_held} < region_free);
   wire       read_go = read_on && !md_busy && (read_phase || region_room);
   wire       read_tile_end = read_go && read_phase && read_half && (read_rank == 3'd7);
 
@@ -418,7 +423,7 @@ module mipg_rq #(
   wire        first_any = |first_hot;
   wire        second_any = |second_hot;
   wire [2:0]  sector_free;
-  wire [2:0]  bd_free_min;
+  wire [3:0]  bd_free_min;
   wire        tile_room;
   wire        pair_leaving;
   wire        emit_room = (sector_free >= 3'd2) || pair_leaving;
@@ -428,7 +433,7 @@ module mipg_rq #(
   wire [31:0] vec_left = emit_vec & ~(take_first ? first_hot : 32'd0) & ~(take_second ? second_hot : 32'd0);
   wire        emit_done = !emit_valid || (vec_left == 32'd0);
   wire        region_first = !next_half && (next_rank == 3'd0);
-  wire [2:0]  bd_need = WIDE ? 3'd1 : 3'd2;
+  wire [3:0]  bd_need = WIDE ? 4'd1 : 4'd2;
   assign      region_take = region_valid && emit_done && (bd_free_min >= bd_need) && (!region_first || tile_room);
 
   // Sector and block of a pick
@@ -496,20 +501,36 @@ module mipg_rq #(
   assign sector_free = 3'd4 - sf_count;
 
   // Beat forming
-  // A lone sector waits one cycle for a partner while the emitter is still
-  // writing, and goes out alone otherwise, so the port never idles on it.
-  // Two metadata sectors never share a beat, because the metadata buffer
-  // holds one sector.
+  // A lone data sector waits for a partner while more regions are on the
+  // way, so odd sector counts cost no beat. We bound the wait, because the
+  // decoders can stall on that very sector while the regions behind it hold
+  // no data and fill the descriptor FIFOs. A lone metadata sector goes out
+  // at once, since the next tile's code reads may wait for it. Two metadata
+  // sectors never share a beat, because the metadata buffer holds one sector.
+
+  localparam [4:0] LONE_WAIT = 5'd31;
 
   reg  [6:0] record_count;
+  reg  [4:0] lone_age;
+  wire       data_coming = walk_on || (ring_count != 3'd0) || read_on || (region_held != 2'd0)
+                           || region_valid || emit_valid;
+  wire       lone_go = sf_head0[27] || !data_coming || (lone_age == LONE_WAIT);
   wire       beat_room = (!rdq_valid || rdq_ready) && (record_count != 7'd64);
   wire       both_md = sf_head0[27] && sf_head1[27];
   wire       beat_pair = (sf_count >= 3'd2) && !both_md;
-  wire       beat_single = ((sf_count == 3'd1) && !sf_wr0) || ((sf_count >= 3'd2) && both_md);
+  wire       beat_single = ((sf_count == 3'd1) && !sf_wr0 && lone_go) || ((sf_count >= 3'd2) && both_md);
   wire       beat_issue = beat_room && (beat_pair || beat_single);
 
   assign pair_leaving = beat_room && beat_pair;
   wire [2:0] sf_read = beat_issue ? (beat_pair ? 3'd2 : 3'd1) : 3'd0;
+
+  always @(posedge clk) begin
+    if (rst || job_start || (sf_count != 3'd1) || beat_issue) begin
+      lone_age <= 5'd0;
+    end else if (lone_age != LONE_WAIT) begin
+      lone_age <= lone_age + 5'd1;
+    end
+  end
 
   always @(posedge clk) begin
     if (sf_wr0) begin
@@ -590,10 +611,10 @@ module mipg_rq #(
   // rsp_ready is a register, so it is worked out a cycle ahead for the
   // beat that will then be at the head of the record.
 
-  reg  [2:0] credit [0:NDEC-1];
-  reg  [2:0] credit_next [0:NDEC-1];
-  reg  [2:0] head_need [0:NDEC-1];
-  reg  [2:0] next_need [0:NDEC-1];
+  reg  [3:0] credit [0:NDEC-1];
+  reg  [3:0] credit_next [0:NDEC-1];
+  reg  [3:0] head_need [0:NDEC-1];
+  reg  [3:0] next_need [0:NDEC-1];
   wire       head_md = (head_now[2:0] == DEST_MD) || (head_now[5:3] == DEST_MD);
   wire       md_done_now = md_busy && (md_word == 3'd7);
   wire       md_busy_next = (beat_take && head_md) || (md_busy && !md_done_now);
@@ -607,9 +628,9 @@ module mipg_rq #(
   always @(*) begin
     next_room = next_exists && !(next_md && md_busy_next);
     for (d = 0; d < NDEC; d = d + 1) begin
-      head_need[d] = {2'b00, head_now[2:0] == d} + {2'b00, head_now[5:3] == d};
-      next_need[d] = {2'b00, next_head[2:0] == d} + {2'b00, next_head[5:3] == d};
-      credit_next[d] = credit[d] + {2'b00, dq_pop[d]} - (beat_take ? head_need[d] : 3'd0);
+      head_need[d] = {3'b000, head_now[2:0] == d} + {3'b000, head_now[5:3] == d};
+      next_need[d] = {3'b000, next_head[2:0] == d} + {3'b000, next_head[5:3] == d};
+      credit_next[d] = credit[d] + {3'b000, dq_pop[d]} - (beat_take ? head_need[d] : 4'd0);
       if (credit_next[d] < next_need[d]) begin
         next_room = 1'b0;
       end
@@ -620,7 +641,7 @@ module mipg_rq #(
     if (rst || job_start) begin
       rsp_ready <= 1'b0;
       for (d = 0; d < NDEC; d = d + 1) begin
-        credit[d] <= 3'd4;
+        credit[d] <= QUEUE_DEPTH;
       end
     end else begin
       rsp_ready <= next_room;
@@ -670,7 +691,8 @@ module mipg_rq #(
 
   // Descriptors to the filter and the decoders
 
-  wire tile_push = region_take && region_first;
+  wire       tile_push = region_take && region_first;
+  wire [3:0] tile_free_count;
 
   mipg_rq_fifo #(.WIDTH(16), .DEPTH(4)) u_tile_fifo (
     .clk       (clk),
@@ -685,15 +707,14 @@ module mipg_rq #(
     .out_data  ({tile_y, tile_x})
   );
 
-  wire [2:0] tile_free_count;
-  assign tile_room = (tile_free_count != 3'd0);
+  assign tile_room = (tile_free_count != 4'd0);
 
-  wire [2:0] bd_free [0:NDEC-1];
-  reg  [2:0] bd_free_least;
+  wire [3:0] bd_free [0:NDEC-1];
+  reg  [3:0] bd_free_least;
   assign bd_free_min = bd_free_least;
 
   always @(*) begin
-    bd_free_least = 3'd4;
+    bd_free_least = BD_DEPTH;
     for (d = 0; d < NDEC; d = d + 1) begin
       if (bd_free[d] < bd_free_least) begin
         bd_free_least = bd_free[d];
@@ -713,7 +734,7 @@ module mipg_rq #(
       wire [10:0] desc_second = {code_second, next_half, next_rank, slot_second, last_region};
       wire [10:0] desc_out;
 
-      mipg_rq_fifo #(.WIDTH(11), .DEPTH(4)) u_bd_fifo (
+      mipg_rq_fifo #(.WIDTH(11), .DEPTH(BD_DEPTH)) u_bd_fifo (
         .clk       (clk),
         .rst       (rst || job_start),
         .wr0       (region_take),

@@ -10,6 +10,7 @@ module mipg_dec_tb;
   localparam FAST_HALVES = 24;
   localparam RANDOM_HALVES = 60;
   localparam WATCHDOG = 400000;
+  localparam QUEUE_DEPTH = 8;
 
   // Block kinds drawn by the generator
   localparam KIND_ZERO = 0;
@@ -89,7 +90,7 @@ module mipg_dec_tb;
   int  words_in_block = 0;
   int  last_first_word = -1;
   int  rate_checked = 0;
-  int  credit = 4;
+  int  credit = QUEUE_DEPTH;
   int  pops = 0;
   int  pushes = 0;
   int  fast_phase = 1;
@@ -439,7 +440,7 @@ module mipg_dec_tb;
       $error("%0d decode errors seen, %0d expected", faults_seen, faults_expected);
       errors++;
     end
-    if (pops != pushes || credit != 4) begin
+    if (pops != pushes || credit != QUEUE_DEPTH) begin
       $error("%0d sectors pushed, %0d popped", pushes, pops);
       errors++;
     end

@@ -8,6 +8,7 @@ module mipg_rq_tb;
 
   localparam NDEC = LANES / 2;
   localparam WATCHDOG = 2000000;
+  localparam QUEUE_DEPTH = 8;
   localparam [34:0] DATA_BASE = 35'h0_ffff_f000;
   localparam [34:0] MD_BASE = 35'h6_ffff_ff80;
 
@@ -275,7 +276,7 @@ module mipg_rq_tb;
             pushed = half == 0 ? rsp_data[255:0] : rsp_data[511:256];
             occupancy[d]++;
             sectors_pushed++;
-            if (occupancy[d] > 4) begin
+            if (occupancy[d] > QUEUE_DEPTH) begin
               $error("decoder %0d queue over full", d);
               errors++;
             end
