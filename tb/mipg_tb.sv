@@ -261,7 +261,7 @@ module mipg_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // Core reset: asserted between edges, held for whole cycles
+  // Core reset, asserted between edges and held for whole cycles
   task automatic core_reset_assert();
     @(posedge clk);
     #(clk_period * 0.3);
@@ -286,7 +286,7 @@ module mipg_tb;
     core_reset_release();
   endtask
 
-  // Poll STATUS until CORE_RESET is 0; returns the last STATUS value
+  // Poll STATUS until CORE_RESET is 0
   task automatic wait_core_out_of_reset(output logic [31:0] status);
     int polls = 0;
     do begin
@@ -321,9 +321,8 @@ module mipg_tb;
     end
   endtask
 
-  // START, then STATUS in the next cycle: BUSY is set in the write's data phase
+  // START, then STATUS in the next cycle, since BUSY is set in the write's data phase
   task automatic start_job();
-    int write_id;
     int read_id;
     logic [31:0] status;
     u_mem.job_begin();
@@ -331,7 +330,7 @@ module mipg_tb;
     u_ahb.config_writable = 1'b0;
     u_ahb.job_active = 1'b1;
     u_ahb.decode_error_possible = 1'b0;
-    write_id = u_ahb.push(1'b0, 2'd2, 1'b1, CTRL, 3'd2, 32'h1, 0, 0);
+    void'(u_ahb.push(1'b0, 2'd2, 1'b1, CTRL, 3'd2, 32'h1, 0, 0));
     read_id = u_ahb.push(1'b0, 2'd2, 1'b0, STATUS, 3'd2, 32'h0, 0, 0);
     u_ahb.wait_for(read_id);
     status = u_ahb.result_data[read_id % u_ahb.QUEUE];
@@ -340,7 +339,7 @@ module mipg_tb;
     end
   endtask
 
-  // Wait for BUSY to fall; irq first where it is enabled
+  // Wait for BUSY to fall, and for irq first where it is enabled
   task automatic wait_job(int max_cycles, bit use_irq);
     logic [31:0] status;
     longint start = clk_cycles;
@@ -369,6 +368,8 @@ module mipg_tb;
   // Memory, flags and interrupt after a job, then clear the flags
   task automatic check_job(bit expect_done, logic [31:0] extra_flags);
     logic [31:0] expected_status = extra_flags;
+    int status_id;
+    int irq_id;
     if (u_mem.expected_decode_error != 0 && expect_done) begin
       expected_status = expected_status | ERR_DECODE;
     end
@@ -378,10 +379,17 @@ module mipg_tb;
     expect_reg(STATUS, expected_status, 32'hFFFF_FFFF, "STATUS after the job");
     expect_reg(IRQ_STATUS, {31'h0, expect_done}, 32'hFFFF_FFFF, "IRQ_STATUS after the job");
     expect_irq(expect_done & u_ahb.shadow_enable, "irq after the job");
-    write_reg(STATUS, ERR_ALL);
-    write_reg(IRQ_STATUS, 32'h1);
-    expect_reg(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after clearing");
-    expect_reg(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing");
+
+    // Each clear is read back in the next cycle
+    void'(u_ahb.push(1'b0, 2'd2, 1'b1, STATUS, 3'd2, ERR_ALL, 0, 0));
+    status_id = u_ahb.push(1'b0, 2'd2, 1'b0, STATUS, 3'd2, 32'h0, 0, 0);
+    void'(u_ahb.push(1'b0, 2'd2, 1'b1, IRQ_STATUS, 3'd2, 32'h1, 0, 0));
+    irq_id = u_ahb.push(1'b0, 2'd2, 1'b0, IRQ_STATUS, 3'd2, 32'h0, 0, 0);
+    u_ahb.wait_for(irq_id);
+    if (u_ahb.result_data[status_id % u_ahb.QUEUE] !== 32'h0 || u_ahb.result_data[irq_id % u_ahb.QUEUE] !== 32'h0) begin
+      report($sformatf("STATUS %h and IRQ_STATUS %h in the cycle after clearing",
+                       u_ahb.result_data[status_id % u_ahb.QUEUE], u_ahb.result_data[irq_id % u_ahb.QUEUE]));
+    end
     expect_irq(1'b0, "irq after clearing");
     u_mem.job_close();
     if (expect_done) begin
@@ -389,7 +397,7 @@ module mipg_tb;
     end
   endtask
 
-  // Generous bound on a job's length: six target intervals a tile, plus any pacing
+  // Bound on a job's length, six target intervals a tile plus any pacing
   function automatic int job_cycles();
     return 3000 + u_mem.tile_count * (6 * target_interval + int'(u_mem.pace_cycles));
   endfunction
@@ -432,6 +440,9 @@ module mipg_tb;
     end else begin
       $display("FIGURE %s_tile_cycles %0.2f", label, mean);
     end
+    if (hold) begin
+      u_mem.check_pairing();
+    end
     if (hold && mean > real'(target_interval)) begin
       report($sformatf("%s: mean tile interval %0.2f cycles misses the target of %0d (1024/LANES + 16)",
                        label, mean, target_interval));
@@ -467,7 +478,7 @@ module mipg_tb;
     void'($value$plusargs("latency_max=%d", u_mem.latency_max));
   endtask
 
-  // Full load: the workload case with tiles back to back
+  // Full load, the workload case with tiles back to back
   task automatic test_workload();
     memory_knobs(20, 40, 100, 100, 100, 100);
     write_reg(IRQ_ENABLE, 32'h1);
@@ -482,7 +493,7 @@ module mipg_tb;
     tile_figures("workload", 1'b1, 1'b0);
   endtask
 
-  // Quarter load: read responses paced so that a tile starts every four target intervals
+  // Quarter load, each tile's data held back by four target intervals
   task automatic test_quarter();
     memory_knobs(20, 40, 100, 100, 100, 100);
     u_mem.pace_cycles = 4 * target_interval;
@@ -498,7 +509,7 @@ module mipg_tb;
     u_mem.pace_cycles = 0;
   endtask
 
-  // Idle: a short job, then no job while the pass-through runs
+  // Idle after a short job, with the pass-through running
   task automatic test_idle();
     memory_knobs(20, 40, 100, 100, 100, 100);
     run_job("size_1x1", 1'b0);
@@ -512,8 +523,9 @@ module mipg_tb;
   // Tiles with uneven detail, intervals printed one by one
   task automatic test_detail();
     memory_knobs(20, 40, 100, 100, 100, 100);
+    // At LANES = 8 the specification expects light-first banks to miss the interval
     run_job("half_detail", 1'b0);
-    tile_figures("half_detail", 1'b1, 1'b1);
+    tile_figures("half_detail", lanes == 4, 1'b1);
     run_job("checker", 1'b0);
     tile_figures("checker", 1'b0, 1'b1);
     run_job("regions_7711", 1'b0);
@@ -563,6 +575,19 @@ module mipg_tb;
     u_mem.job_close();
     jobs_done = jobs_done + 1;
 
+    // The same job with one kind of fault at a time, then none
+    for (int variant = 0; variant < 3; variant++) begin
+      int left;
+      load("faults");
+      left = u_mem.drop_faults(variant != 1, variant != 0);
+      $display("faults, %s: %0d faulty blocks left", variant == 0 ? "code faults only" :
+               variant == 1 ? "header faults only" : "no faults", left);
+      program_case();
+      start_job();
+      wait_job(job_cycles(), 1'b0);
+      check_job(1'b1, 32'h0);
+    end
+
     // Code 0 source blocks, the interrupt on
     run_job("code0_source", 1'b1);
     write_reg(IRQ_ENABLE, 32'h0);
@@ -602,7 +627,7 @@ module mipg_tb;
     end
   endtask
 
-  // After an abandoned job: poll until CORE_RESET is 0, check the flags, start the next job at once
+  // After an abandoned job, wait for CORE_RESET to clear, check the flags and start at once
   task automatic restart_after_core_reset(logic [31:0] flags);
     logic [31:0] status;
     wait_core_out_of_reset(status);
@@ -613,16 +638,17 @@ module mipg_tb;
     start_job();
   endtask
 
-  // Core reset alone: at idle, START while in reset, mid-job after odd and even job counts
+  // Core reset alone, at idle and in mid-job after odd and even job counts
   task automatic test_core_reset();
     logic [31:0] status;
+    logic [31:0] data;
     int read_id;
     memory_knobs(10, 40, 95, 100, 95, 95);
     write_reg(IRQ_ENABLE, 32'h1);
     load("size_5x1");
     program_case();
 
-    // At idle: only CORE_RESET shows, and START is refused
+    // At idle only CORE_RESET shows, and START is refused
     core_reset_assert();
     wait_clk(4);
     u_ahb.idle_cycles(4);
@@ -667,12 +693,30 @@ module mipg_tb;
     restart_after_core_reset(ERR_START);
     wait_job(job_cycles(), 1'b1);
     check_job(1'b1, ERR_START);
+
+    // rst_n during the done handshake sets DONE or loses the job, never both
+    load("size_1x1");
+    program_case();
+    start_job();
+    run_until(u_mem.expected_count - int'(u_mem.next_random() % 3));
+    wait_clk(int'(u_mem.next_random() % 12));
+    core_reset_pulse(10);
+    wait_core_out_of_reset(status);
+    read_reg(IRQ_STATUS, data);
+    $display("rst_n at the end of a job: STATUS %h IRQ_STATUS %h", status, data);
+    if (status[0] || status[1] || status[9] == data[0]) begin
+      report($sformatf("STATUS %h IRQ_STATUS %h after rst_n in the done handshake: expected DONE or ERR_START, not both",
+                       status, data));
+    end
+    expect_irq(data[0], "irq after rst_n in the done handshake");
+    write_reg(STATUS, ERR_ALL);
+    write_reg(IRQ_STATUS, 32'h1);
+    u_ahb.done_possible = 1'b0;
     write_reg(IRQ_ENABLE, 32'h0);
   endtask
 
-  // Fabric reset alone: mid-job, right after START, and at idle
+  // Fabric reset alone, in mid-job, right after START and at idle
   task automatic test_fabric_reset();
-    logic [31:0] status;
     int write_id;
     int read_id;
     memory_knobs(10, 40, 95, 100, 95, 95);
@@ -692,7 +736,7 @@ module mipg_tb;
       report("first transfers after hresetn were lost");
     end
 
-    // The job runs on; BUSY holds, START and configuration writes are refused
+    // The job runs on while BUSY holds and START and configuration writes are refused
     u_ahb.config_writable = 1'b0;
     expect_reg(STATUS, BUSY, 32'hFFFF_FFFF, "STATUS after hresetn in mid-job");
     check_config();
@@ -722,7 +766,7 @@ module mipg_tb;
     wait_job(job_cycles(), 1'b1);
     check_job(1'b1, 32'h0);
 
-    // hresetn one hclk cycle after START: no job may run, at several clock phases
+    // No job may run after hresetn one hclk cycle after START, at several clock phases
     for (int attempt = 0; attempt < 4; attempt++) begin
       program_case();
       u_ahb.idle_cycles(1 + int'(u_mem.next_random() % 5));
@@ -735,7 +779,7 @@ module mipg_tb;
       check_config();
     end
 
-    // At idle, with a configuration write and read in the first cycle after it
+    // At idle, with a configuration write and read in the first cycles after it
     u_ahb.reset_request = 2;
     wait (hresetn === 1'b0);
     write_id = u_ahb.push(1'b0, 2'd2, 1'b1, SIZE, 3'd2, 32'h0000_0203, 0, 0);
@@ -908,11 +952,11 @@ module mipg_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload": begin cycle_limit = 15000; test_workload(); end
-      "quarter": begin cycle_limit = 40000; test_quarter(); end
-      "idle": begin cycle_limit = 12000; test_idle(); end
+      "workload": begin cycle_limit = 15000; u_ahb.idle_junk = 0; test_workload(); end
+      "quarter": begin cycle_limit = 40000; u_ahb.idle_junk = 0; test_quarter(); end
+      "idle": begin cycle_limit = 12000; u_ahb.idle_junk = 0; test_idle(); end
       "detail": begin cycle_limit = 25000; test_detail(); end
-      "faults": begin cycle_limit = 12000; test_faults(); end
+      "faults": begin cycle_limit = 30000; test_faults(); end
       "sizes": begin cycle_limit = 40000; test_sizes(); end
       "core_reset": begin cycle_limit = 20000; test_core_reset(); end
       "fabric_reset": begin cycle_limit = 16000; test_fabric_reset(); end
@@ -932,6 +976,7 @@ module mipg_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    u_mem.verbose = verbose;
     u_mem.seed(seed);
     u_ahb.seed(seed);
     u_pt.seed(seed);

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 // AHB-Lite master for the testbench, with a model of the register file and the interrupt
 module mipg_tb_ahb (
   input  wire        hclk,
@@ -65,6 +67,7 @@ module mipg_tb_ahb (
   int          done_clear_cycles = 0;
   int          lanes = 0;
   int          errors = 0;
+  // Random address lines on idle cycles, off in the power runs
   int          idle_junk = 1;
   logic [63:0] random_state = 64'h1234_5678_9ABC_DEF1;
 
@@ -126,7 +129,7 @@ module mipg_tb_ahb (
     return 32'hFFFF_FFE0;
   endfunction
 
-  // Queue a transfer; the result is read back by its number
+  // Queue a transfer, whose result is found by its number
   function automatic int push(bit other, logic [1:0] trans, bit write, logic [7:0] address, logic [2:0] size,
                               logic [31:0] wdata, int wait_cycles, int reset_after);
     int id = pushed;
@@ -176,7 +179,7 @@ module mipg_tb_ahb (
     end
   endtask
 
-  // Expected read data from the model; STATUS and IRQ_STATUS are judged by the test
+  // Read data against the model, with STATUS and IRQ_STATUS partly left to the test
   function automatic void check_read(logic [7:0] address, logic [31:0] data);
     case (address)
       8'h00: if (data !== 32'h0) report($sformatf("CTRL read %h, expected 0", data));
@@ -393,7 +396,7 @@ module mipg_tb_ahb (
         other_ready = 1'b1;
       end
 
-      // Interrupt: irq is DONE and DONE_EN from a register
+      // irq is DONE and DONE_EN from a register
       if (shadow_enable) begin
         enable_low_cycles = 0;
       end else if (enable_low_cycles < 1000) begin

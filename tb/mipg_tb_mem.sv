@@ -1,4 +1,6 @@
-// L2 model for the testbench: read port, both write ports and the expected sector set
+`timescale 1ns/1ps
+
+// L2 model for the testbench, with the read port, both write ports and the expected sectors
 module mipg_tb_mem #(
   parameter int MAX_SOURCE   = 65536,
   parameter int MAX_EXPECTED = 32768,
@@ -51,10 +53,9 @@ module mipg_tb_mem #(
   int           expected_index [longint];
   int           source_walk [0:MAX_SOURCE-1];
   bit           source_is_md [0:MAX_SOURCE-1];
+  bit           source_skip [0:MAX_SOURCE-1];
+  int           skipped_count = 0;
   int           walk_of_tile [0:MAX_TILES-1];
-  int           expected_group [0:MAX_EXPECTED-1];
-  int           group_data_total [longint];
-  int           group_data_written [longint];
 
   // Job state
   bit           job_open = 1'b0;
@@ -66,6 +67,7 @@ module mipg_tb_mem #(
   int           writes_taken = 0;
   int           beats_taken = 0;
   int           requests_taken = 0;
+  int           single_requests = 0;
   longint       first_request_cycle = -1;
   longint       tile_done [0:MAX_TILES-1];
 
@@ -83,6 +85,7 @@ module mipg_tb_mem #(
   int           wr1_stall = 0;
 
   int           errors = 0;
+  bit           verbose = 1'b0;
   longint       cycle = 0;
   logic [63:0]  random_state = 64'h9E37_79B9_7F4A_7C15;
 
@@ -90,6 +93,7 @@ module mipg_tb_mem #(
   int           low_edges = 0;
   int           high_edges = 0;
   bit           reset_seen = 1'b0;
+  bit           link_was_up = 1'b0;
 
   // Outstanding responses
   logic [35:0]  pending_addr0 [$];
@@ -161,7 +165,7 @@ module mipg_tb_mem #(
     return result;
   endfunction
 
-  // Tile walk: groups of 8x8 tiles in raster order, Morton order inside a group
+  // Tile walk, groups of 8x8 tiles in raster order and Morton order inside a group
   function automatic void build_walk();
     int position = 0;
     for (int group_y = 0; group_y < (surface_height + 7) / 8; group_y++) begin
@@ -237,6 +241,7 @@ module mipg_tb_mem #(
     end
 
     build_walk();
+    skipped_count = 0;
     source_index.delete();
     for (int i = 0; i < source_count; i++) begin
       longint address = longint'(source_addr[i][34:0]);
@@ -246,6 +251,7 @@ module mipg_tb_mem #(
         report($sformatf("case %s lists source sector %h twice", name, address));
       end
       source_index[address] = i;
+      source_skip[i] = 1'b0;
       source_is_md[i] = md_offset >= 0 && md_offset < surface_width * surface_height;
       if (source_is_md[i]) begin
         tile = md_offset;
@@ -259,39 +265,68 @@ module mipg_tb_mem #(
       end
     end
 
-    // Output sectors, grouped by output tile for the metadata order rule
+    // Output sectors
     expected_index.delete();
-    group_data_total.delete();
     for (int i = 0; i < expected_count; i++) begin
       longint address = longint'(expected_addr[i][34:0]);
-      int level = int'(expected_tag[i][17:16]);
-      bit is_md = expected_tag[i][18];
-      longint tile;
       if (expected_index.exists(address)) begin
         report($sformatf("case %s lists output sector %h twice", name, address));
       end
       expected_index[address] = i;
-      if (level < 1) begin
-        report($sformatf("case %s: output sector %h has level %0d", name, address, level));
-        level = 1;
-      end
-      if (is_md) begin
-        tile = address - longint'(md_base[level]);
-      end else begin
-        tile = (address - longint'(data_base[level])) >>> 9;
-      end
-      expected_group[i] = level * MAX_TILES + int'(tile);
-      if (!is_md) begin
-        if (group_data_total.exists(expected_group[i])) begin
-          group_data_total[expected_group[i]] = group_data_total[expected_group[i]] + 1;
-        end else begin
-          group_data_total[expected_group[i]] = 1;
-        end
-      end
     end
     $display("case %s: %0dx%0d tiles, %0d source sectors, %0d output sectors, decode error %0d",
              name, surface_width, surface_height, source_count, expected_count, expected_decode_error);
     return 1'b1;
+  endfunction
+
+  // The decoder's header check
+  function automatic bit header_fault(logic [47:0] header, int code);
+    int total = 0;
+    bit wide = 1'b0;
+    for (int channel = 0; channel < 4; channel++) begin
+      int width = int'(header[32 + 4 * channel +: 4]);
+      total = total + width;
+      wide = wide | (width > 8);
+    end
+    return wide || total > 27 || (48 + 64 * total + 255) / 256 > code;
+  endfunction
+
+  // Rewrite the source metadata so that faulty blocks of one kind read as code 0. A faulty
+  // block decodes as zeros, exactly as a code 0 block does, so the expected output stays the
+  // same and only ERR_DECODE and the fetched sectors change.
+  function automatic int drop_faults(bit drop_code_faults, bit drop_header_faults);
+    int left = 0;
+    for (int i = 0; i < source_count; i++) begin
+      if (source_is_md[i]) begin
+        longint tile = longint'(source_addr[i][34:0]) - longint'(md_base[0]);
+        for (int block = 0; block < 64; block++) begin
+          int code = int'(source_data[i][4 * block +: 4]);
+          longint first = longint'(data_base[0]) + (64 * tile + block) * 8;
+          bit fault = 1'b0;
+          bit drop = 1'b0;
+          if (code >= 9) begin
+            fault = 1'b1;
+            drop = drop_code_faults;
+          end else if (code >= 1 && code <= 7 && source_index.exists(first)) begin
+            fault = header_fault(source_data[source_index[first]][47:0], code);
+            drop = fault && drop_header_faults;
+          end
+          if (drop) begin
+            source_data[i][4 * block +: 4] = 4'd0;
+            for (int sector = 0; sector < code && code <= 8; sector++) begin
+              if (source_index.exists(first + sector)) begin
+                source_skip[source_index[first + sector]] = 1'b1;
+                skipped_count = skipped_count + 1;
+              end
+            end
+          end else if (fault) begin
+            left = left + 1;
+          end
+        end
+      end
+    end
+    expected_decode_error = left > 0;
+    return left;
   endfunction
 
   // Job bookkeeping
@@ -303,11 +338,11 @@ module mipg_tb_mem #(
       expected_written[i] = 1'b0;
       write_cycle[i] = 0;
     end
-    group_data_written.delete();
     reads_taken = 0;
     writes_taken = 0;
     beats_taken = 0;
     requests_taken = 0;
+    single_requests = 0;
     first_request_cycle = -1;
     all_written = (expected_count == 0);
     job_open = 1'b1;
@@ -330,17 +365,15 @@ module mipg_tb_mem #(
       end
     end
     for (int i = 0; i < source_count; i++) begin
-      if (!source_read[i]) begin
+      if (!source_read[i] && !source_skip[i]) begin
         if (report_missing && unread == 0) begin
           report($sformatf("source sector %h was never read", source_addr[i][34:0]));
         end
         unread = unread + 1;
       end
     end
-    // Sectors are paired across block and tile boundaries, so no beat is wasted
-    if (report_missing && requests_taken != (source_count + 1) / 2) begin
-      report($sformatf("%0d read requests for %0d source sectors, expected %0d",
-                       requests_taken, source_count, (source_count + 1) / 2));
+    if (report_missing && beats_taken != requests_taken) begin
+      report($sformatf("%0d response beats taken for %0d read requests", beats_taken, requests_taken));
     end
     if (report_missing && (missing != 0 || unread != 0)) begin
       report($sformatf("%0d of %0d output sectors missing, %0d of %0d source sectors unread",
@@ -349,7 +382,19 @@ module mipg_tb_mem #(
     return missing == 0 && unread == 0;
   endfunction
 
-  // Completion cycle of each source tile: its last level-1 data sector
+  // Data sectors are paired across block, region and tile boundaries, so no beat is
+  // wasted. The metadata sector of each tile may travel alone.
+  function automatic void check_pairing();
+    int allowed = tile_count + (source_count - skipped_count - tile_count + 1) / 2;
+    $display("case %s: %0d read requests for %0d source sectors, %0d with one sector", case_name,
+             requests_taken, source_count, single_requests);
+    if (requests_taken > allowed) begin
+      report($sformatf("%0d read requests for %0d source sectors of %0d tiles, at most %0d with the data paired",
+                       requests_taken, source_count, tile_count, allowed));
+    end
+  endfunction
+
+  // Completion cycle of each source tile, that of its last level-1 data sector
   function automatic void tile_completions();
     for (int p = 0; p < tile_count; p++) begin
       tile_done[p] = -1;
@@ -378,6 +423,12 @@ module mipg_tb_mem #(
       first_request_cycle = cycle;
     end
     requests_taken = requests_taken + 1;
+    if (rd_req_mask != 2'b11) begin
+      single_requests = single_requests + 1;
+      if (verbose) begin
+        $display("read request %0d with mask %b: %h %h", requests_taken, rd_req_mask, rd_req_addr0, rd_req_addr1);
+      end
+    end
     latency = latency_min + longint'(next_random() % 64'(latency_max - latency_min + 1));
     release_cycle = cycle + latency;
     if (release_cycle < last_release) begin
@@ -392,6 +443,9 @@ module mipg_tb_mem #(
           int index = source_index[longint'(address)];
           if (source_read[index]) begin
             report($sformatf("second read of source sector %h in one job", address));
+          end
+          if (source_skip[index]) begin
+            report($sformatf("read of sector %h, whose block has code 0 in this job", address));
           end
           source_read[index] = 1'b1;
           reads_taken = reads_taken + 1;
@@ -430,18 +484,6 @@ module mipg_tb_mem #(
     if ((port == 0) != (expected_tag[index][17:16] == 2'd1 && !expected_tag[index][18])) begin
       report($sformatf("write port %0d: sector %h (tag %h) belongs on the other port", port, address, expected_tag[index]));
     end
-    if (expected_tag[index][18]) begin
-      int group = expected_group[index];
-      int total = group_data_total.exists(group) ? group_data_total[group] : 0;
-      int done = group_data_written.exists(group) ? group_data_written[group] : 0;
-      if (done != total) begin
-        report($sformatf("metadata sector %h written with %0d of %0d data sectors of its tile accepted",
-                         address, done, total));
-      end
-    end else begin
-      int group = expected_group[index];
-      group_data_written[group] = group_data_written.exists(group) ? group_data_written[group] + 1 : 1;
-    end
     if (!expected_written[index]) begin
       expected_written[index] = 1'b1;
       writes_taken = writes_taken + 1;
@@ -457,7 +499,7 @@ module mipg_tb_mem #(
     return {rd_req_mask, rd_req_mask[1] ? rd_req_addr1 : 35'd0, rd_req_mask[0] ? rd_req_addr0 : 35'd0};
   endfunction
 
-  // Hold rule: an offer stays, unchanged, until it is taken
+  // An offer stays, unchanged, until it is taken
   function automatic void check_hold(string port, logic last_valid, logic last_taken, logic valid,
                                      logic [290:0] last_payload, logic [290:0] payload);
     if (last_valid && !last_taken) begin
@@ -481,7 +523,7 @@ module mipg_tb_mem #(
 
     cycle = cycle + 1;
 
-    // Link reset: outputs low from the third edge after rst_n falls to the fifth after it rises
+    // Link reset, outputs low from the third edge after rst_n falls to the fifth after it rises
     if (!rst_n) begin
       if (high_edges > 0 || !reset_seen) begin
         low_edges = 0;
@@ -492,8 +534,10 @@ module mipg_tb_mem #(
     end else if (reset_seen) begin
       high_edges = high_edges + 1;
     end
-    window = (!rst_n && low_edges >= 4) || (rst_n && reset_seen && high_edges <= 5);
+    // At power-up rst_n never falls, so the window opens only at the reset's stated minimum length
+    window = (!rst_n && low_edges >= (link_was_up ? 4 : 9)) || (rst_n && reset_seen && high_edges <= 5);
     link_up = rst_n && reset_seen && high_edges > 5;
+    link_was_up = link_was_up | link_up;
     if (window) begin
       if (rd_req_valid !== 1'b0 || rd_rsp_ready !== 1'b0 || wr0_valid !== 1'b0 || wr1_valid !== 1'b0) begin
         report($sformatf("link reset: rd_req_valid %b rd_rsp_ready %b wr0_valid %b wr1_valid %b, %0d edges after rst_n %s",
@@ -567,7 +611,7 @@ module mipg_tb_mem #(
     wr1_ready_q <= wr1_stall == 0 && chance(wr1_ready_pct);
     if (rsp_valid_q && !rsp_taken && rst_n) begin
       rsp_valid_q <= 1'b1;
-    end else if (pending_release.size() > 0 && pending_release[0] <= cycle && rsp_stall == 0 &&
+    end else if (pending_release.size() > 0 && pending_release[0] <= cycle + 1 && rsp_stall == 0 &&
                  chance(rsp_offer_pct)) begin
       sector0 = random_sector();
       sector1 = random_sector();

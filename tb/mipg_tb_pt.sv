@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 // Pass-through traffic and its two-stage check
 module mipg_tb_pt (
   input  wire         clk,
@@ -15,7 +17,7 @@ module mipg_tb_pt (
   longint      cycle = 0;
   logic [63:0] random_state = 64'hC0FF_EE12_3456_789B;
 
-  // Reference stages; data is known once a valid beat has passed
+  // Reference stages, whose data is known once a valid beat has passed
   logic        stage1_valid = 1'b0;
   logic        stage2_valid = 1'b0;
   logic [535:0] stage1_word = '0;
@@ -83,7 +85,7 @@ module mipg_tb_pt (
       stage1_known = 1'b1;
     end
 
-    // New traffic; data and sideband change on idle cycles too
+    // New traffic, with data and sideband changing on idle cycles too
     draw = next_random();
     in_valid <= (draw % 100) < valid_pct;
     in_side <= draw[63:40];
