@@ -1,9 +1,4 @@
-# Testbench builds and runs: the simulator (poppy) and Verilator
-#
-#   make -f tools/sim.mk sim              every run in the simulator
-#   make -f tools/sim.mk sim-workload     one run in the simulator
-#   make -f tools/sim.mk vsim             every run in Verilator
-#   make -f tools/sim.mk vsim-workload    one run in Verilator
+# Testbench builds and runs, in poppy and in Verilator
 
 SIM_DIR     ?= build/tb
 SIM_THREADS ?= 4
@@ -27,7 +22,7 @@ ARGS_ahb          = +test=ahb +seed=6
 ARGS_stalls       = +test=stalls +seed=7
 SIM_PERIOD        = +period_ns=0.68
 
-.PHONY: sim vsim sim-build vsim-build
+.PHONY: sim vsim vsim-build
 
 # poppy: compiles and runs in one step, four-state
 $(SIM_DIR)/files.f: $(SIM_FILES) | $(SIM_DIR)
@@ -40,7 +35,8 @@ sim-%: $(SIM_DIR)/files.f
 	poppy sim -f $(SIM_DIR)/files.f --top mipg_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	  --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy --seed 1 \
 	  $(ARGS_$*) $(SIM_PERIOD) > $(SIM_DIR)/sim.$*.log 2>&1; \
-	  grep -E '^(ERROR|BENCH|FIGURE)' $(SIM_DIR)/sim.$*.log | head -n 12; grep -q '^BENCH PASS' $(SIM_DIR)/sim.$*.log
+	  grep -E '^(ERROR|FIGURE)' $(SIM_DIR)/sim.$*.log | grep -v _interval_ | head -n 20; \
+	  grep '^BENCH' $(SIM_DIR)/sim.$*.log; grep -q '^BENCH PASS' $(SIM_DIR)/sim.$*.log
 
 sim: $(addprefix sim-,$(SIM_RUNS))
 
@@ -55,7 +51,8 @@ $(VSIM_BIN): $(SIM_FILES) | $(SIM_DIR)
 vsim-build: $(VSIM_BIN)
 
 vsim-%: $(VSIM_BIN)
-	/usr/bin/time -f '$* %e s' $(VSIM_BIN) $(ARGS_$*) $(SIM_PERIOD) > $(SIM_DIR)/vsim.$*.log 2>&1; \
-	  grep -E '^(ERROR|BENCH|FIGURE)' $(SIM_DIR)/vsim.$*.log | head -n 12; grep -q '^BENCH PASS' $(SIM_DIR)/vsim.$*.log
+	/usr/bin/time -f '$* %e s' -o $(SIM_DIR)/vsim.$*.time $(VSIM_BIN) $(ARGS_$*) $(SIM_PERIOD) > $(SIM_DIR)/vsim.$*.log 2>&1; \
+	  grep -E '^(ERROR|FIGURE)' $(SIM_DIR)/vsim.$*.log | grep -v _interval_ | head -n 20; \
+	  grep '^BENCH' $(SIM_DIR)/vsim.$*.log; cat $(SIM_DIR)/vsim.$*.time; grep -q '^BENCH PASS' $(SIM_DIR)/vsim.$*.log
 
 vsim: $(addprefix vsim-,$(SIM_RUNS))
