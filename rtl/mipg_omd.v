@@ -97,10 +97,14 @@ module mipg_omd (
   // Sector collection: eight reads, captured two cycles later
   reg [2:0] collect_count;
   reg       buffer_busy;
-  reg       capture_valid [0:1];
-  reg [2:0] capture_index [0:1];
-  reg       capture_keep  [0:1];
-  reg       capture_last  [0:1];
+  reg       capture_valid0;
+  reg       capture_valid1;
+  reg [2:0] capture_index0;
+  reg [2:0] capture_index1;
+  reg       capture_keep0;
+  reg       capture_keep1;
+  reg       capture_last0;
+  reg       capture_last1;
   reg [1:0] sector_level;
 
   wire [4:0] collect_word = {level_m1, collect_count};
@@ -173,43 +177,52 @@ module mipg_omd (
   end
 
   // Word valid bits. The level's bits clear as its last word is read out.
+  integer bit_index;
+  integer word_index;
+
   always @(posedge clk) begin
     if (rst | job_start) begin
       word_valid <= 32'd0;
-    end else if (state == MERGE) begin
-      word_valid[code_word] <= 1'b1;
-    end else if (collect_go & (collect_count == 3'd7)) begin
-      word_valid[8*level_m1 +: 8] <= 8'd0;
+    end else begin
+      for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
+        if ((state == MERGE) && (code_word == bit_index)) begin
+          word_valid[bit_index] <= 1'b1;
+        end else if (collect_go && (collect_count == 3'd7) && (level_m1 == bit_index / 8)) begin
+          word_valid[bit_index] <= 1'b0;
+        end
+      end
     end
   end
 
   // Capture pipeline
   always @(posedge clk) begin
     if (rst) begin
-      capture_valid[0] <= 1'b0;
-      capture_valid[1] <= 1'b0;
+      capture_valid0 <= 1'b0;
+      capture_valid1 <= 1'b0;
     end else begin
-      capture_valid[0] <= collect_go;
-      capture_valid[1] <= capture_valid[0];
+      capture_valid0 <= collect_go;
+      capture_valid1 <= capture_valid0;
     end
   end
 
   always @(posedge clk) begin
     if (collect_go) begin
-      capture_index[0] <= collect_count;
-      capture_keep[0]  <= word_valid[collect_word];
-      capture_last[0]  <= collect_count == 3'd7;
+      capture_index0 <= collect_count;
+      capture_keep0  <= word_valid[collect_word];
+      capture_last0  <= collect_count == 3'd7;
     end
-    if (capture_valid[0]) begin
-      capture_index[1] <= capture_index[0];
-      capture_keep[1]  <= capture_keep[0];
-      capture_last[1]  <= capture_last[0];
+    if (capture_valid0) begin
+      capture_index1 <= capture_index0;
+      capture_keep1  <= capture_keep0;
+      capture_last1  <= capture_last0;
     end
   end
 
   always @(posedge clk) begin
-    if (capture_valid[1]) begin
-      md_data[32*capture_index[1] +: 32] <= capture_keep[1] ? sram_rdata : 32'd0;
+    for (word_index = 0; word_index < 8; word_index = word_index + 1) begin
+      if (capture_valid1 && (capture_index1 == word_index)) begin
+        md_data[32*word_index +: 32] <= capture_keep1 ? sram_rdata : 32'd0;
+      end
     end
   end
 
@@ -245,7 +258,7 @@ module mipg_omd (
       end else if (md_valid & md_ready) begin
         buffer_busy <= 1'b0;
       end
-      if (capture_valid[1] & capture_last[1]) begin
+      if (capture_valid1 & capture_last1) begin
         md_valid <= 1'b1;
       end else if (md_ready) begin
         md_valid <= 1'b0;
