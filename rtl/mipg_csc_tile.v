@@ -51,17 +51,35 @@ module mipg_csc_tile (
     end
   end
 
+  // The level's operands come from registers, so the product and sum have
+  // the whole cycle: W_k is fixed for a job, and the shifted tile position
+  // is taken when the tile starts.
+  reg [7:0] width_level [1:3];
+  reg [7:0] row_level [1:3];
+  reg [7:0] column_level [1:3];
+  integer k;
+
+  always @(posedge clk) begin
+    for (k = 1; k <= 3; k = k + 1) begin
+      width_level[k] <= (cfg_w_m1 >> k) + 8'd1;
+    end
+  end
+
   always @(posedge clk) begin
     if (start) begin
       slot <= start_slot;
       x <= start_x;
       y <= start_y;
+      for (k = 1; k <= 3; k = k + 1) begin
+        row_level[k] <= start_y >> k;
+        column_level[k] <= start_x >> k;
+      end
     end
   end
 
-  wire [7:0] width = (cfg_w_m1 >> level) + 8'd1;
-  wire [7:0] row = y >> level;
-  wire [7:0] column = x >> level;
+  wire [7:0] width = width_level[level];
+  wire [7:0] row = row_level[level];
+  wire [7:0] column = column_level[level];
   wire [15:0] product = row * width + {8'd0, column};
 
   wire [7:0] mask = (8'd1 << level) - 8'd1;
