@@ -928,11 +928,12 @@ module mipg_tb;
         int phase = 0;
         while (job_running && !u_mem.all_written && clk_cycles - start < 150000) begin
           wait_clk(400);
-          case (phase % 5)
+          case (phase % 6)
             0: u_mem.req_stall = 300;
             1: u_mem.rsp_stall = 300;
             2: u_mem.wr0_stall = 300;
             3: u_mem.wr1_stall = 300;
+            4: u_mem.wr1_stall = 1500;
             default: begin
               u_mem.req_stall = 200;
               u_mem.rsp_stall = 250;
