@@ -7,7 +7,7 @@ SIM_MODELS  ?= $(sort $(wildcard tb/models/*.v))
 SIM_BENCH   ?= tb/mipg_tb_mem.sv tb/mipg_tb_ahb.sv tb/mipg_tb_pt.sv tb/mipg_tb.sv
 SIM_FILES    = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
-# Runs: name and plusargs
+# Runs and their plusargs
 SIM_RUNS = workload quarter idle detail faults sizes1 sizes2 core_reset fabric_reset ahb stalls
 ARGS_workload     = +test=workload
 ARGS_quarter      = +test=quarter
@@ -24,7 +24,7 @@ SIM_PERIOD        = +period_ns=0.68
 
 .PHONY: sim vsim vsim-build
 
-# poppy: compiles and runs in one step, four-state
+# poppy compiles and runs in one step, in four states
 $(SIM_DIR)/files.f: $(SIM_FILES) | $(SIM_DIR)
 	printf '%s\n' $(SIM_FILES) > $@
 
@@ -40,7 +40,7 @@ sim-%: $(SIM_DIR)/files.f
 
 sim: $(addprefix sim-,$(SIM_RUNS))
 
-# Verilator: the build that sign-off uses
+# Verilator, the build that sign-off uses
 VSIM_BIN = $(SIM_DIR)/verilator/mipg_tb
 
 $(VSIM_BIN): $(SIM_FILES) | $(SIM_DIR)
