@@ -30,9 +30,17 @@ module mipg_enc (
 
   wire gclk;
 
+  // The unit gate sees the clock well before the registers do, so its
+  // enable comes from a register on the free clock, not from the ports.
+  reg gate_enable;
+
+  always @(posedge clk) begin
+    gate_enable <= clk_en | rst;
+  end
+
   mipg_icg u_icg (
     .clk     (clk),
-    .en      (clk_en | rst),
+    .en      (gate_enable),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
