@@ -24,37 +24,38 @@ floorplan, and the SRAMs, at 62% utilization over all levels::
 The floorplan scripts measure the cell area on the synthesized netlist,
 taking each ``DFFHQNx<n>`` at the area of its ``SDFHx<n>`` twin, so the
 outline follows the netlist until it is frozen. The figures below are from
-the first synthesis at LANES = 8.
+the synthesis at LANES = 4, the value built.
 
 ================================= =========== ===========
 Area (um2)                        mipg_enc    mipg
 ================================= =========== ===========
-cells after scan, own level       4,012       24,650
+cells after scan, own level       4,032       18,934
 SRAMs, own level                  3,112       13,151
-partitions' contents (2 x 7,124)  .           14,249
-sum                               7,124       52,050
-core at 62%                       11,490      83,950
-core as built                     11,505      85,566
+partitions' contents (2 x 7,145)  .           14,289
+sum                               7,145       46,374
+core at 62%                       11,523      74,797
+core as built                     11,547      76,244
 ================================= =========== ===========
 
 The top's core is a 1.6:1 rectangle with its long edges north and south.
 Its height is rounded up to the 2.16 um step on which macros are placed
 (below), and the width follows as 1.6 times the height on a 0.432 um step:
-231.12 x 370.22 um. A margin of 1.08 um all round takes the pins, so the die
-is 233.28 x 372.38 um.
+218.16 x 349.49 um. A margin of 1.08 um all round takes the pins, so the die
+is 220.32 x 351.65 um.
 
 The first estimate in the plan was 285 x 178 um, for about 80,000 cells in
-all. Synthesis gives 155,874 cells in the top and 20,324 in each encoder,
-which is what the larger outline holds. At LANES = 4 the top synthesizes to
-98,035 cells.
+all. Synthesis gives 112,509 cells in the top and 20,461 in each encoder,
+153,431 in all, which is what the larger outline holds. At LANES = 8 the
+top came to 160,814 cells, in a synthesis that still used the full adder
+cell.
 
 Encoder partition
 -----------------
 
 The encoder's height is set first, so that two of them fit side by side in
 the top's north band with room between them for the read port. At 97.2 um
-(360 rows) the width comes to 118.37 um, and the two blocks take 237 um of
-the top's 370.
+(360 rows) the width comes to 118.8 um, and the two blocks take 238 um of
+the top's 349.
 
 The two staging SRAMs stand upright at the west and east ends of the core,
 flush with its edge, with their pins turned to the logic between them (the
@@ -96,13 +97,20 @@ South band
 
 Middle band
    The cascade and the N+1 collector sit between the SRAM columns and the
-   partitions, a band of about 20 um that widens into the gaps between the
-   columns.
+   partitions, a band of about 9 um at LANES = 4 that widens into the logic
+   between the columns.
 
 The floorplan script finds every macro by its master and instance name
 (``g_slot[s].u_bank_a`` and ``u_bank_b`` in the tile buffer, ``u_omd`` and
-``u_rq`` for the metadata SRAMs, ``u_enc_l1`` and ``u_enc_l23``), so the
-same script serves both values of LANES.
+``u_rq`` for the metadata SRAMs, ``u_enc_l1`` and ``u_enc_l23``), and counts
+the slices by the decoders (``g_dec[d]``) in the netlist, so the same script
+serves both values of LANES.
+
+The pass-through registers are held to two columns of 10.8 um, level with
+the pins: stage 1 (``u_pt.stage_*``) at the edge of logic nearest to the
+west third of the width and stage 2 (``u_pt.out_*``) nearest to the east
+third, so that the three legs of the bus are alike in length. Other cells
+may share the columns.
 
 Macros are placed on a 2.16 um step in y, where the 0.27 um rows and the
 0.048 um M4 tracks of their pins meet, and on a 0.432 um step in x, rounded
@@ -148,8 +156,8 @@ M9      1.6          25         top only, fed from the bumps
 
 The vias between M6 and M7 are set 78 nm apart and those between M8 and M9
 114 nm apart, because the default arrays break the via spacing rule. The
-kit gives M8 and M9 no resistance, so the flow sets 8.4 and 8.9 mohm per
-square for them.
+kit gives M8 and M9 no resistance, so the flow gives them the values of the
+extraction rules (8.4e-3 and 8.9e-3 in the units of the kit's RC script).
 
 The static drop is shared between the levels, 2.5% of the supply at the top
 and 0.5% inside the partition, because the two add up. The top is fed at
@@ -161,10 +169,10 @@ straps.
 Scan
 ----
 
-The top has 16 chains: chains 0 to 14 hold the clk flops, and each of the
-two encoders' own chains joins one of them as a single link, and chain 15
-holds the hclk flops. Each encoder has two chains of its own. The chains are
-stitched by location after the first global placement. A clock domain is
+The top has 16 chains. Chains 0 to 14 hold the clk flops, and chain 15 the
+hclk flops. Each encoder has two chains of its own, and each of these joins
+one of the top's clk chains as a single link. The chains are stitched by
+location after the first global placement. A clock domain is
 cut into as many vertical bands as it has chains, and each chain runs north
 through the west half of its band and back south through the east half, so
 that both of its ends are near the scan ports on the south edge. No chain

@@ -1,0 +1,165 @@
+# Scan chains, stitched by location after the first global placement
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Links: each is {x y name scan_input scan_output}, a flop or a partition's
+# own chain, which keeps the top's clock.
+set domains {}
+set port_of {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[string match SDFH* $master_name]} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {![dict exists $port_of $clock_net]} {
+            dict set port_of $clock_net [clock_port $clock_net]
+        }
+        set domain [dict get $port_of $clock_net]
+        lassign [pin_center [$inst findITerm CLK]] x y
+        dict lappend domains $domain [list $x $y [$inst getName] [$inst findITerm SI] [$inst findITerm QN]]
+    } elseif {[$master isBlock] && [$inst findITerm scan_in\[0\]] ne "NULL"} {
+        for {set link 0} {[$inst findITerm scan_in\[$link\]] ne "NULL"} {incr link} {
+            set input [$inst findITerm scan_in\[$link\]]
+            set net [$input getNet]
+            if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            if {$net ne "NULL"} {
+                $input disconnect
+            }
+            lassign [pin_center $input] x y
+            dict lappend domains clk [list $x $y [$inst getName]/$link $input [$inst findITerm scan_out\[$link\]]]
+        }
+    }
+}
+
+dict for {domain links} $domains {
+    if {![dict exists $SCAN_CHAINS $domain]} {
+        puts "scan: [llength $links] links on clock '$domain' are left off the chains"
+    }
+}
+
+# Net on an output pin, made if it has none
+proc output_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Order: the domain is cut into as many vertical bands as it has chains.
+# Each chain runs north through the west half of its band and back south
+# through the east half, so that both ends lie near the south edge, where
+# the scan ports are.
+set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set made 0
+dict for {domain range} $SCAN_CHAINS {
+    lassign $range first last
+    set chains [expr {$last - $first + 1}]
+    set links [lsort -integer -index 0 [dict get $domains $domain]]
+    set count [llength $links]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set band [lrange $links [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set order [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
+            [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
+
+        # A chain must not end on a synchronizer's first stage.
+        if {[string match *stage1* [lindex $order end 2]] && [llength $order] > 1} {
+            set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+        }
+
+        set port [expr {$first + $chain}]
+        set in_term [$block findBTerm scan_in\[$port\]]
+        set net [$in_term getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block scan_in\[$port\]]
+            $in_term connect $net
+        }
+        foreach link $order {
+            lassign $link x y name input output
+            $input connect $net
+            set net [output_net $output scan_net_[incr made]]
+        }
+
+        # The scan output port loses its tie and takes a buffer on the last link.
+        set out_term [$block findBTerm scan_out\[$port\]]
+        set out_net [$out_term getNet]
+        if {$out_net ne "NULL" && [llength [$out_net getBTerms]] > 1} {
+            $out_term disconnect
+            set out_net NULL
+        }
+        if {$out_net eq "NULL"} {
+            set out_net [odb::dbNet_create $block scan_out_net_$port]
+            $out_term connect $out_net
+        }
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+            }
+        }
+        set cell [odb::dbInst_create $block $buffer scan_out_buffer_$port]
+        $cell setLocation [lindex $order end 0] [lindex $order end 1]
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $out_net
+        puts "scan: chain $port on $domain, [llength $order] links"
+    }
+}
+
+# Tie cells left without a load
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            if {$loads == 0} {
+                $iterm disconnect
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $inst
+    }
+}
+global_connect
