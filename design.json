@@ -98,8 +98,7 @@
   "flow": {
     "config": "flow/mipg.cfg",
     "sdc": [
-      "constraints/mipg_func.sdc",
-      "constraints/mipg_shift.sdc"
+      "constraints/mipg_flow.sdc"
     ]
   },
   "goal": {

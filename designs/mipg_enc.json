@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/mipg_enc.cfg",
     "sdc": [
-      "constraints/mipg_enc_func.sdc",
-      "constraints/mipg_enc_shift.sdc"
+      "constraints/mipg_enc_flow.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,47 @@
+# Encoder partition (u_enc_l1, u_enc_l23 in the top)
+include = "signoff/mipg_enc.limits.toml"
+design = "designs/mipg_enc.json"
+
+[files]
+synth = "build/mipg_enc/synth/mipg_enc.v"
+def = "build/mipg_enc/final/mipg_enc.def"
+gds = "build/mipg_enc/final/mipg_enc.gds"
+
+# Port budgets: both sides of the boundary are registered, so the top and
+# the block each take half of the cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# Staging SRAMs
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mipg_enc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mipg_enc_shift.sdc"]
+
+# Scan flops replace the plain ones after the floorplan, and the chains are
+# stitched after the first global placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
