@@ -1,0 +1,20 @@
+run,level,lanes,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,drc,core_area_um2,placed_cell_area_um2,synth_cells,record
+enc-1,mipg_enc,,place,-33.9,-1152.5,,,,11673,,22480,enc_first_placement.rst
+enc-2,mipg_enc,,place,5.4,0.0,,,,11477,,20324,enc_first_placement.rst
+enc-3,mipg_enc,,place,13.1,0.0,8.3,0.099,,11505,4278,20291,enc_outline.rst
+top-synth-1,mipg,8,synth,-129,,,,,,,155857,top_trial_synthesis.rst
+top-synth-1,mipg,4,synth,-129,,,,,,,98035,top_trial_synthesis.rst
+top-synth-2,mipg,8,synth,-21,,,,,,,155874,top_trial_synthesis.rst
+top-synth-3,mipg,8,synth,-43,,,,,,,160814,top_trial_synthesis.rst
+top-synth-3,mipg,4,synth,-14,,,,,,,110489,top_trial_synthesis.rst
+top-1,mipg,8,place (failed check),-23.0,,,0.099,,85566,,155874,top_first_placement.rst
+top-2,mipg,8,place,-19.3,-19.3,,0.099,,85566,,155874,top_first_placement.rst
+top-3,mipg,8,place,22.9,0.0,7.2,0.098,,85566,31535,160814,top_first_placement.rst
+enc-4,mipg_enc,,place,14.9,0.0,2.8,0.099,,11547,4297,20461,adder_cells.rst
+top-4,mipg,4,place,12.5,0.0,4.0,0.095,,74743,25258,110489,top_lanes4.rst
+top-5,mipg,4,place,-15.6,-24.0,4.1,0.096,,74743,25410,111388,adder_cells.rst
+top-6,mipg,4,place,19.3,0.0,3.8,0.096,,76244,24698,112091,adder_cells.rst
+top-7,mipg,4,place,-8.9,-26.0,8.0,0.096,,76244,24147,112091,top_lanes4.rst
+top-8,mipg,4,place,9.8,0.0,13.8,0.096,,76244,23286,112046,top_lanes4.rst
+enc-4,mipg_enc,,cts,-52.9,-18539.5,4.2,,,11547,,20461,enc_first_cts.rst
+top-9,mipg,4,place,19.2,0.0,7.9,0.097,,76244,24036,112509,top_lanes4.rst
