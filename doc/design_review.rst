@@ -44,7 +44,8 @@ Plan review
      - medium
      - Decoder d owns slots d and d+2, and the filter reads slots 0 and 1,
        then 2 and 3.
-     - the full bench at LANES = 4 and 8 before LANES is set
+     - the full bench at LANES = 4 and 8 (run record "Testbench at both
+       LANES values")
    * - R4
      - Regions of 7, 7, 1 and 1 sectors fetched block after block starve
        two decoders while the first fills (178 cycles per tile).
@@ -102,8 +103,8 @@ Plan review
      - medium
      - Every gate is enabled while its domain is in reset, and the reset
        lasts two cycles beyond that.
-     - four-state simulation with no control output unknown after reset
-       (not built yet)
+     - the four-state x-check (``make xcheck``); reset in mid-traffic in
+       the core_reset and fabric_reset runs
    * - R11
      - The first AHB write after hresetn has its address phase while a
        synchronizer still holds reset and is lost.
@@ -124,8 +125,8 @@ Plan review
      - medium
      - A north strip of about 15 um above both partitions holds the
        write-port registers and the arbiter.
-     - top placement and global route with no route over a partition; the
-       floorplan check (not built yet)
+     - the floorplan check (``make floorplan-check``); top global route
+       with no route over a partition (not run yet)
    * - R14
      - A 50 ps clock lead to the SRAMs shrinks to 23 ps at FF while their
        50 ps hold stays, and 3,252 SRAM inputs miss hold by about 14 ps.
@@ -140,15 +141,16 @@ Plan review
      - medium
      - The first synthesis counts cells by unit at both values and sets
        LANES to the nearer one.
-     - trial synthesis record in runs/
+     - the run record "Top: trial synthesis"
    * - R16
      - 25 gate levels of LVT take 600 ps against 510 ps of logic time, so
        the filter tables would go largely SLVT and break the 32% limit.
      - medium
      - Stages are planned at about 18 LVT levels. SLVT is kept for the
        packer loop and the port paths.
-     - placed timing at SS within 5% of the period; Vt mix on the routed
-       netlist (not run yet)
+     - placed timing at SS (+19.2 ps at the top, +14.9 ps in the encoder);
+       the Vt mix on the placed netlist (``make vt-mix``); on the routed
+       netlist not run yet
 
 Second reading
 --------------
