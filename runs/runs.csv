@@ -19,3 +19,4 @@ top-8,mipg,4,place,9.8,0.0,13.8,0.096,,76244,23286,112046,top_lanes4.rst
 enc-4,mipg_enc,,cts,-52.9,-18539.5,4.2,,,11547,,20461,enc_first_cts.rst
 top-9,mipg,4,place,19.2,0.0,7.9,0.097,,76244,24036,112509,top_lanes4.rst
 bench-lanes,mipg,4/8,bench,,,,,,,,,bench_lanes.rst
+power-1,mipg,4,place (estimate),,,,,,,,,power_estimate.rst
