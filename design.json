@@ -84,7 +84,8 @@
       "+test=core_reset +seed=4",
       "+test=fabric_reset +seed=5",
       "+test=ahb +seed=6",
-      "+test=stalls +seed=7"
+      "+test=stalls +seed=7",
+      "+test=backlog +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -340,7 +340,10 @@ need them. Sector ``s`` of a ``c``-sector block has the need time
 block of a decoder (block ``d+2``) adds 8. Among the region's blocks the
 sector with the smallest need time goes first, ties to the lower block.
 Consecutive sectors are paired two to a beat, across block, region and tile
-boundaries, so odd sector counts waste no beat. Responses return in order,
+boundaries, so odd sector counts waste no beat. A lone data sector waits at
+most 31 cycles for a partner and then goes alone, because the decoders may
+be waiting for it while the regions behind it carry no data. A lone
+metadata sector goes at once. Responses return in order,
 and a beat is taken only when both of its sectors have room in their
 decoders' input queues (8 sectors each).
 

@@ -804,6 +804,7 @@ module mipg_tb;
     int id;
     int error_id;
     logic [7:0] config_addresses [17];
+    logic [7:0] status_addresses [6] = '{CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE, ID, PARAM};
     memory_knobs(10, 40, 100, 100, 100, 100);
     config_addresses[0] = SIZE;
     for (int i = 0; i < 16; i++) begin
@@ -814,6 +815,14 @@ module mipg_tb;
     foreach (config_addresses[i]) begin
       void'(u_ahb.push(1'b0, 2'd2, 1'b1, config_addresses[i], 3'd2, 32'hFFFF_FFFF, 0, 0));
       void'(u_ahb.push(1'b0, 2'd2, 1'b0, config_addresses[i], 3'd2, 32'h0, 0, 0));
+    end
+    // Other registers with every configuration bit set
+    for (int value = 1; value >= 0; value--) begin
+      void'(u_ahb.push(1'b0, 2'd2, 1'b1, IRQ_ENABLE, 3'd2, 32'(value), 0, 0));
+      void'(u_ahb.push(1'b0, 2'd2, 1'b0, IRQ_ENABLE, 3'd2, 32'h0, 0, 0));
+      foreach (status_addresses[i]) begin
+        void'(u_ahb.push(1'b0, 2'd2, 1'b0, status_addresses[i], 3'd2, 32'h0, 0, 0));
+      end
     end
     foreach (config_addresses[i]) begin
       void'(u_ahb.push(1'b0, i == 0 ? 2'd2 : 2'd3, 1'b1, config_addresses[i], 3'd2,
@@ -951,6 +960,42 @@ module mipg_tb;
     check_job(1'b1, 32'h0);
   endtask
 
+  // Level N+2/N+3 encoder backlog behind write port 1
+  task automatic test_backlog();
+    int stall_lengths [3] = '{700, 800, 900};
+    longint start;
+
+    // Port 1 ready one cycle in twenty
+    memory_knobs(20, 40, 100, 100, 100, 5);
+    run_job("size_9x3", 1'b0);
+
+    // One-sector blocks, both write ports stalled and released together
+    write_reg(IRQ_ENABLE, 32'h1);
+    foreach (stall_lengths[k]) begin
+      memory_knobs(20, 40, 100, 100, 100, 100);
+      load("flat_8x4");
+      program_case();
+      check_config();
+      start_job();
+      start = clk_cycles;
+      fork
+        begin
+          while (job_running && !u_mem.all_written && clk_cycles - start < 150000) begin
+            wait_clk(stall_lengths[k] / 10 + int'(u_mem.next_random() % 64'(stall_lengths[k] / 5 + 1)));
+            u_mem.wr0_stall = stall_lengths[k];
+            u_mem.wr1_stall = stall_lengths[k];
+            wait_clk(stall_lengths[k]);
+          end
+        end
+        begin
+          wait_job(job_cycles() + 50000, 1'b1);
+        end
+      join
+      check_job(1'b1, 32'h0);
+    end
+    write_reg(IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin cycle_limit = 15000; u_ahb.idle_junk = 0; test_workload(); end
@@ -963,6 +1008,7 @@ module mipg_tb;
       "fabric_reset": begin cycle_limit = 16000; test_fabric_reset(); end
       "ahb": begin cycle_limit = 12000; test_ahb(); end
       "stalls": begin cycle_limit = 35000; test_stalls(); end
+      "backlog": begin cycle_limit = 120000; test_backlog(); end
       default: report($sformatf("unknown test %s", test_name));
     endcase
   endtask

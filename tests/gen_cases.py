@@ -523,6 +523,22 @@ def case_raw_and_flat():
                "Tiles 0 and 3 raw (random pixels), tiles 1 and 2 one constant colour (S = 0).", 0)
 
 
+def case_flat_8x4():
+    rng = random.Random(701)
+    width, height = 8, 4
+    tiles = {}
+    for tile in range(width * height):
+        colour = tuple(rng.randrange(256) for _ in range(4))
+        tiles[tile] = [model.encode_block([colour] * 64) for _ in range(64)]
+    data_base, md_base = default_bases()
+    # Each metadata base sits four sectors below a 64K-sector line, so the tile offset carries into bit 16.
+    md_base = [base + 0xFFFC for base in md_base]
+    job = model.Job(width, height, data_base, md_base)
+    write_case("flat_8x4", job, tiles,
+               "Every tile one constant colour (S = 0), so every block of every level takes one sector. "
+               "The metadata bases sit just below a 64K-sector line.", 0)
+
+
 CASES = {
     "workload": case_workload,
     "size_1x1": lambda: case_size("size_1x1", 1, 1, 201, 3.0),
@@ -535,6 +551,7 @@ CASES = {
     "faults": case_faults,
     "code0_source": case_code0_source,
     "raw_and_flat": case_raw_and_flat,
+    "flat_8x4": case_flat_8x4,
 }
 
 
