@@ -8,7 +8,7 @@ SIM_BENCH   ?= tb/mipg_tb_mem.sv tb/mipg_tb_ahb.sv tb/mipg_tb_pt.sv tb/mipg_tb.s
 SIM_FILES    = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
 # Runs and their plusargs
-SIM_RUNS = workload quarter idle detail faults sizes1 sizes2 core_reset fabric_reset ahb stalls
+SIM_RUNS = workload quarter idle detail faults sizes1 sizes2 core_reset fabric_reset ahb stalls backlog
 ARGS_workload     = +test=workload
 ARGS_quarter      = +test=quarter
 ARGS_idle         = +test=idle
@@ -20,6 +20,7 @@ ARGS_core_reset   = +test=core_reset +seed=4
 ARGS_fabric_reset = +test=fabric_reset +seed=5
 ARGS_ahb          = +test=ahb +seed=6
 ARGS_stalls       = +test=stalls +seed=7
+ARGS_backlog      = +test=backlog +seed=8
 SIM_PERIOD        = +period_ns=0.68
 
 .PHONY: sim vsim vsim-build
