@@ -77,8 +77,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff constraints/${level}_flow.sdc
-synthesize -effort medium
+synthesize -effort medium -stages $results/stages
 write_netlist -flat -paths $results/$level.v
+write_hints $results/hints
 report_results > $results/results.txt
 report_estimate > $results/estimate.txt
 report_checks -path_count 20 > $results/paths.txt
