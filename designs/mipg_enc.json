@@ -63,7 +63,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_enc_l1",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=detail",
+      "+test=faults +seed=3",
+      "+test=sizes +seed=1",
+      "+test=sizes +seed=2",
+      "+test=core_reset +seed=4",
+      "+test=fabric_reset +seed=5",
+      "+test=ahb +seed=6",
+      "+test=stalls +seed=7",
+      "+test=backlog +seed=8"
     ]
   },
   "spec": "doc/plan.rst",
