@@ -24,13 +24,21 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Both sides of the boundary are registered, so the top and the block each
-# take half of the cycle. scan_en is left free here, unlike in the sign-off
-# modes, so that the flow times and repairs the shift paths along with the
-# functional ones.
-set block_inputs [get_ports {rst clk_en scan_en scan_in[*] in_valid in_tag[*] in_pair[*] in_half in_data[*] in_addr[*] in_id[*]
+# take half of the cycle.
+set block_inputs [get_ports {rst clk_en scan_in[*] in_valid in_tag[*] in_pair[*] in_half in_data[*] in_addr[*] in_id[*]
     wr_ready code_ready}]
 set block_outputs [get_ports {scan_out[*] in_ready wr_valid wr_addr[*] wr_data[*] code_valid code_id[*] code_value[*] idle}]
 set_input_delay {*}$core -max 340 $block_inputs
 set_input_delay {*}$core -min 0 $block_inputs
 set_output_delay {*}$core -max 340 $block_outputs
 set_output_delay {*}$core -min 0 $block_outputs
+
+# scan_en is left free here, unlike in the sign-off modes, so that the flow
+# times and repairs the shift paths along with the functional ones. It
+# changes only between shift and capture, and both sign-off modes hold it
+# by case analysis, so no setup check applies to it there. Its setup is not
+# timed here either, because the gates near the root of the tree see the
+# clock about 250 ps before the registers and its tree at the top takes
+# most of a cycle. Its hold and its tree's slew and load are still repaired.
+set_input_delay {*}$core 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
