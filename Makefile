@@ -7,9 +7,10 @@ BUILD := build
 
 include tools/*.mk
 
-.PHONY: synth place images early
-.PHONY: enc-synth enc-floorplan enc-scan enc-pdn enc-place enc-views enc-cts
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts
+.PHONY: synth place images route-images early
+.PHONY: enc-synth enc-floorplan enc-scan enc-pdn enc-place enc-views enc-cts enc-grt enc-drt enc-eco enc-final enc-gds enc-abstract
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-drt top-eco top-final top-gds
+.PHONY: route handoff ci-flow ci-early
 
 # Encoder partition, hardened first
 enc-synth: $(BUILD)/mipg_enc/synth.done
@@ -19,6 +20,12 @@ enc-pdn: $(BUILD)/mipg_enc/pdn.done
 enc-place: $(BUILD)/mipg_enc/place.done
 enc-views: $(BUILD)/mipg_enc/views.done
 enc-cts: $(BUILD)/mipg_enc/cts.done
+enc-grt: $(BUILD)/mipg_enc/grt.done
+enc-drt: $(BUILD)/mipg_enc/drt.done
+enc-eco: $(BUILD)/mipg_enc/eco.done
+enc-final: $(BUILD)/mipg_enc/final.done
+enc-gds: $(BUILD)/mipg_enc/gds.done
+enc-abstract: $(BUILD)/mipg_enc/abstract.done
 
 # Top, with the partition placed twice
 top-synth: $(BUILD)/mipg/synth.done
@@ -27,12 +34,49 @@ top-scan: $(BUILD)/mipg/scan.done
 top-pdn: $(BUILD)/mipg/pdn.done
 top-place: $(BUILD)/mipg/place.done
 top-cts: $(BUILD)/mipg/cts.done
+top-grt: $(BUILD)/mipg/grt.done
+top-drt: $(BUILD)/mipg/drt.done
+top-eco: $(BUILD)/mipg/eco.done
+top-final: $(BUILD)/mipg/final.done
+top-gds: $(BUILD)/mipg/gds.done
 
 synth: enc-synth top-synth
 place: enc-place top-place
+route: enc-drt top-drt
+handoff: $(BUILD)/mipg/handoff.done
 images: $(BUILD)/mipg_enc/image.done $(BUILD)/mipg/image.done
+route-images: $(BUILD)/mipg_enc/image_final.done $(BUILD)/mipg/image_final.done
 
 # Constraints and taps of each placed level, before routing
 early: place
 	signoff run signoff/mipg_enc.toml --early $(BUILD)/mipg_enc/place/mipg_enc.def
 	signoff run signoff/mipg.toml --early $(BUILD)/mipg/place/mipg.def
+
+# Continuous integration: the flow at full size through detailed routing
+# at both levels, with its checks, and the early sign-off of each placed
+# level
+# The top joins the routed checks once it first routes; until then it is
+# taken as far as its clock tree, the last step that completes.
+ci-flow: ci-check-mipg_enc top-cts
+
+ci-early: place
+	signoff run signoff/mipg_enc.toml --early $(BUILD)/mipg_enc/place/mipg_enc.def --out $(BUILD)/signoff/early_mipg_enc
+	signoff run signoff/mipg.toml --early $(BUILD)/mipg/place/mipg.def --out $(BUILD)/signoff/early_mipg
+
+# Continuous integration, on every landing
+.PHONY: ci ci-model ci-function ci-own
+
+ci: ci-model ci-function ci-flow ci-early ci-own ci-eq
+
+ci-model:
+	python3 model/check_model.py
+	python3 model/mipg_model.py tests/cases/*/
+
+ci-function:
+	signoff run signoff/mipg.toml --only lock,design,bench,coverage,mutants,goals -j 4 --out $(BUILD)/signoff/ci_function_mipg
+	signoff run signoff/mipg_enc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function_mipg_enc
+
+ci-own: xcheck floorplan-check gating vt-mix
+
+ci-eq: eq-enc eq-top-synth
+	$(MAKE) eq-top-layout EQ_STAGE_mipg=cts

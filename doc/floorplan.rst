@@ -70,6 +70,9 @@ The partition routes signals on M2 to M6. Its grid ends on M7, whose straps
 are its supply pins, and its abstract blocks M1 to M7 over the whole
 outline, so that no wire of the top crosses it.
 
+.. image:: images/mipg_enc_route.png
+   :width: 400
+
 Top
 ---
 
@@ -165,6 +168,50 @@ points on the M9 straps under bumps at a pitch of 50 um for each rail, the
 VSS bumps shifted by half a pitch, which is what the drop analysis takes as
 its sources. The partition is fed through its M7 pins, under the top's M8
 straps.
+
+Clock tree
+----------
+
+Both levels build their trees with SS and FF loaded, a skew limit of
+25 ps and clock wires priced on M5, and repair hold at FF with a margin of
+10 ps. Synthesis maps every clock gate to the RVT ``ICGx1``. The scan step
+moves each gate to the LVT flavour, whose enable setup at SS is 41 ps
+against 57 ps, because the inferred gates sit one or two levels above
+their registers and some take their enable from a port. From the tree on,
+repair may move a gate on to SLVT or resize it.
+
+An SRAM needs 50 ps of hold on its inputs at every corner. Its clock
+therefore leads the registers that drive it by about 90 ps at SS. A lead
+built from cells shrinks to about half at FF, so 90 ps at SS leaves about
+45 ps there, and setup into the SRAM keeps over 300 ps. The clock pin is
+taken off before the tree is built. Afterwards the SRAM's clock gate is
+copied for it, with the same enable and test enable, and the copy is fed
+from the free tree at the latest net that still gives the lead. Buffers
+ahead of the copy take back what is too much. In the encoder:
+
+==================== =========== ========= =========
+SRAM                 Registers   Lead SS   Lead FF
+==================== =========== ========= =========
+``u_stage0.u_macro`` 264         98.5 ps   50.1 ps
+``u_stage1.u_macro`` 264         97.5 ps   49.8 ps
+==================== =========== ========= =========
+
+The partition's own tree has a latency of 267 to 299 ps at SS, which its
+timing views carry. The top's tree reaches the partitions' clock pins that
+much earlier than its own registers. At the top the tree builder may also
+copy a clock gate, so that each copy drives a shallow subtree and sees the
+clock later. The pass-through gates take their enable from ``pt_in_valid``
+at half the cycle, and without copies they missed by 30 ps.
+
+Routing
+-------
+
+The partition routes signals on M2 to M6 and clocks on M4 to M6. The top
+routes signals on M2 to M7. Over each partition the top adds a routing
+blockage on M1 to M7, 0.2 um inside the outline, since the partition's
+pins reach 0.084 um into it. Global routing takes a quarter of each
+layer's tracks off for detailed routing. Fill cells close the rows after
+routing, without decaps, whose metal could break spacing to the wires.
 
 Scan
 ----

@@ -5,13 +5,43 @@ source flow/setup.tcl
 read_sdc constraints/${level}_flow.sdc
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+
 # The kit's script prices clock wires at an average of about 51 ohm/um,
 # while the tree runs on M5 at 19.
 set_wire_rc -clock -layer M5
 
+source flow/clock_gates.tcl
+
+# SRAM clock pins
+# The builder would put the SRAMs on a macro tree of their own, clocked well
+# apart from their registers. Their pins are taken off before the tree is
+# built and hung back afterwards on branches of their own.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram7_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net ne "NULL"} {
+        lappend sram_clocks [list $pin [$net getName]]
+        $pin disconnect
+    }
+}
+
 # The builder bounds skew only if told to, and spends it on timing
-# otherwise. Port registers must stay within 30 ps of the mean arrival.
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW
+# otherwise. At the top, clock gates whose registers need a deep subtree
+# are copied, so that each copy sits closer to its registers: the enables
+# of the pass-through gates come from a port at half the cycle and missed
+# by 30 ps with the gates 120 ps up the tree.
+set tree_options [list -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW]
+if {[info exists CTS_CLONE_GATES] && $CTS_CLONE_GATES} {
+    lappend tree_options -clone_clock_gates
+}
+clock_tree_synthesis {*}$tree_options
 repair_clock_nets
 detailed_placement
 
@@ -20,6 +50,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/${level}_flow.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source flow/reports.tcl
+source flow/sram_branch.tcl
 
 # Repair against the tree
 estimate_parasitics -placement
@@ -34,9 +68,6 @@ write_def $build/cts/$level.def
 
 # Reports
 estimate_parasitics -placement
-report_worst_slack -max -digits 1 > $build/cts/timing.rpt
-report_tns -digits 1 >> $build/cts/timing.rpt
-report_worst_slack -min -digits 1 >> $build/cts/timing.rpt
-report_clock_skew -digits 1 >> $build/cts/timing.rpt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $build/cts/timing.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $build/cts/timing.rpt
+stage_reports $build/cts
+sram_lead_report $build/cts/sram_lead.rpt
+port_register_report $build/cts/port_registers.rpt

@@ -7,7 +7,7 @@ foreach vt {L SL R} {
 }
 read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $platform/lef/fakeram7_256x32.lef
-read_lef build/mipg_enc/views/mipg_enc.lef
+read_lef build/mipg_enc/abstract/mipg_enc.lef
 source flow/setup.tcl
 
 read_verilog $build/synth/mipg.v

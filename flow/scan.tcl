@@ -54,6 +54,21 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $opened clock gates given scan_en"
 
+# Clock gates
+# Synthesis maps every gate to the RVT ICGx1, whose enable setup at SS is
+# 57 ps against 41 for the LVT one. The inferred gates sit 100 to 200 ps
+# up the tree from their registers, so their enables from the ports missed
+# by 19 ps after the clock tree. Each gate takes the LVT flavour here, and
+# repair may move it on to SLVT or another size from the clock tree on.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+        $inst swapMaster [$db findMaster ${base}_ASAP7_75t_$CLOCK_GATE_VT]
+        incr swapped
+    }
+}
+puts "scan: $swapped clock gates to ${CLOCK_GATE_VT}VT"
+
 # Tie cells left without a load
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} {

@@ -6,6 +6,13 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 source flow/$level.cfg
 
+# The partition's timing views: those of the placed block up to placement,
+# those of the routed block from the clock tree on
+set partition_views build/mipg_enc/views
+if {[info exists ::env(ENC_VIEWS)] && $::env(ENC_VIEWS) ne "none"} {
+    set partition_views $::env(ENC_VIEWS)
+}
+
 # Standard cells and macros, at SS unless a step names another corner or,
 # for hold, several (CORNERS)
 set lib_dir $platform/lib/NLDM
@@ -23,7 +30,7 @@ proc read_corner {corner args} {
     read_liberty {*}$args $lib_dir/fakeram7_64x256.lib
     if {$level eq "mipg"} {
         read_liberty {*}$args $lib_dir/fakeram7_256x32.lib
-        read_liberty {*}$args build/mipg_enc/views/mipg_enc_$corner.lib
+        read_liberty {*}$args $::partition_views/mipg_enc_$corner.lib
     }
 }
 if {[info exists ::env(CORNERS)]} {

@@ -1,0 +1,51 @@
+# Timing ECO on the routed database
+#
+# Slack is read on extracted wires. Where setup or hold still fails, the
+# design is repaired in place, the touched nets are routed again in an
+# incremental global route and a detailed route, and the step repeats its
+# reading. Otherwise the database passes through unchanged.
+
+read_db $::env(BUILD)/drt/$::env(LEVEL).odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+source flow/clock_gates.tcl
+source flow/reports.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+file mkdir $build/eco
+
+proc worst {kind} {
+    global build
+    report_worst_slack -$kind -digits 2 > $build/eco/worst.rpt
+    set in [open $build/eco/worst.rpt]
+    regexp {worst slack \S+ (\S+)} [read $in] -> slack
+    close $in
+    return $slack
+}
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set setup [worst max]
+set hold [worst min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
+
+if {$setup < 0 || $hold < 0} {
+    global_route -start_incremental
+    repair_design
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 0
+    }
+    if {$hold < 0} {
+        repair_timing -hold -hold_margin 0
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+        -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+    check_placement
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
+}
+
+write_db $build/eco/$level.odb
+stage_reports $build/eco

@@ -1,0 +1,28 @@
+# Fill and final views of the routed block
+
+read_db $::env(BUILD)/eco/$::env(LEVEL).odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+
+# Full rows
+filler_placement $FILL_CELLS
+global_connect
+check_placement
+
+set final $build/final
+file mkdir $final
+write_db $final/$level.odb
+write_def $final/$level.def
+write_verilog $final/$level.v
+write_verilog -include_pwr_gnd $final/${level}_power.v
+write_sdc $final/$level.sdc
+
+# Checks and timing on extracted wires
+check_wiring > $final/wiring.rpt
+drt::check_drc -output_file $final/drc.rpt
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/$level.spef
+source flow/reports.tcl
+stage_reports $final

@@ -1,0 +1,52 @@
+# Global route
+
+read_db $::env(BUILD)/cts/$::env(LEVEL).odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+source flow/clock_gates.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Partitions
+# The abstract already blocks M1 to M7 over each partition. The top adds
+# its own blockage there on every routing layer, so that no top-level wire
+# crosses a partition even where the abstract leaves a gap. It stops
+# PARTITION_PIN_BAND short of the outline, where the partition's pins
+# reach 0.084 um inside.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeram7_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set band [expr {round($PARTITION_PIN_BAND * [$tech getDbUnitsPerMicron])}]
+    set box [$inst getBBox]
+    foreach layer_name $PARTITION_BLOCKED_LAYERS {
+        odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+            [expr {[$box xMin] + $band}] [expr {[$box yMin] + $band}] \
+            [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]
+    }
+}
+
+file mkdir $build/grt
+global_route -congestion_iterations 100 -congestion_report_file $build/grt/congestion.rpt -verbose
+
+# Repair on the routed estimate, then route the changes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt/congestion_final.rpt
+check_placement
+
+write_db $build/grt/$level.odb
+
+# Reports
+source flow/reports.tcl
+estimate_parasitics -global_routing
+stage_reports $build/grt

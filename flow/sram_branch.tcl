@@ -1,0 +1,231 @@
+# SRAM clock branches
+#
+# An SRAM's inputs need about 50 ps of hold at every corner, and a lead
+# built from buffers shrinks at FF. Each SRAM is therefore clocked
+# SRAM_CLOCK_LEAD before the mean arrival at the registers that drive it
+# (about 90 ps at SS, which leaves at least 40 ps at FF), from the tree net
+# whose arrival comes closest.
+#
+# Where the SRAM sits behind a clock gate, the tree below the gate is too
+# short for that lead, so the gate is copied for the SRAM, with the same
+# enables, and the copy is fed from the free tree above. Buffers after the
+# branch's cell take back a lead that comes out too large.
+
+set sram_buffer_cell [$db findMaster $SRAM_CLOCK_BUFFER]
+set delay_buffer_cell [$db findMaster $SRAM_DELAY_BUFFER]
+
+proc pin_xy {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Nets of the tree below a net, through buffers alone
+proc tree_nets {root} {
+    set nets [list $root]
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc pin_pattern {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Top net of the tree above a net, through buffers
+proc tree_top {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Arrival of a clock net at its driver, in ps at the slow corner
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            return [get_property [get_pins [pin_pattern [$inst getName]/[[$iterm getMTerm] getName]]] arrival_max_rise]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [get_property [get_ports [$bterm getName]] arrival_max_rise]
+    }
+    return ""
+}
+
+proc driver_xy {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [pin_xy $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+}
+
+# Mean arrival at the registers that drive an SRAM's inputs, at the slow
+# (max) and fast (min) corners
+proc driver_registers {inst_name} {
+    set clocks {}
+    foreach pin [get_fanin -to [get_pins [pin_pattern $inst_name]/*] -startpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[string match */CLK $name] && ![string match $inst_name/* $name]} {
+            lappend clocks $pin
+        }
+    }
+    return $clocks
+}
+
+proc mean_arrival {pins property} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin $property]}]
+    }
+    expr {$sum / max(1, [llength $pins])}
+}
+
+set sram_branches {}
+set made 0
+foreach entry $sram_clocks {
+    lassign $entry pin root_name
+    set inst [$pin getInst]
+    set inst_name [$inst getName]
+    set registers [driver_registers $inst_name]
+    set mean [mean_arrival $registers arrival_max_rise]
+    set target [expr {$mean - $SRAM_CLOCK_LEAD}]
+    lassign [pin_xy $pin] pin_x pin_y
+
+    # The branch's cell: a copy of the clock gate that drove the SRAM, or a
+    # buffer on the tree below the SRAM's own driver
+    set root [$block findNet $root_name]
+    set gate NULL
+    set driver [net_driver $root]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        set nets [tree_nets [tree_top [[$gate findITerm CLK] getNet]]]
+        set cell [odb::dbInst_create $block [$gate getMaster] sram_clock_gate_[incr made]]
+        foreach term {ENA SE} {
+            [$cell findITerm $term] connect [[$gate findITerm $term] getNet]
+        }
+        set input [$cell findITerm CLK]
+        set output [$cell findITerm GCLK]
+        set cell_delay 40.0
+    } else {
+        set nets [tree_nets $root]
+        set cell [odb::dbInst_create $block $sram_buffer_cell sram_clock_buffer_[incr made]]
+        set input [$cell findITerm A]
+        set output [$cell findITerm Y]
+        set cell_delay 25.0
+    }
+    set branch [odb::dbNet_create $block sram_clock_net_$made]
+    $branch setSigType CLOCK
+    $output connect $branch
+    $pin connect $branch
+    $cell setLocation $pin_x $pin_y
+    $cell setPlacementStatus PLACED
+
+    set candidates {}
+    foreach net $nets {
+        if {[string match sram_clock_* [$net getName]]} {
+            continue
+        }
+        set arrival [net_arrival $net]
+        if {$arrival ne ""} {
+            lassign [driver_xy $net] x y
+            lappend candidates [list $net $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+        }
+    }
+
+    # The cell's own delay is first guessed and then measured, and the
+    # choice is made again with the measured value. The latest net that
+    # still gives the full lead is taken, or else the earliest.
+    for {set round 0} {$round < 5} {incr round} {
+        set best ""
+        set best_arrival -1e9
+        set earliest ""
+        foreach candidate $candidates {
+            lassign $candidate net arrival distance
+            if {$arrival + $cell_delay <= $target && $arrival > $best_arrival} {
+                set best $candidate
+                set best_arrival $arrival
+            }
+            if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+                set earliest $candidate
+            }
+        }
+        if {$best eq ""} {
+            set best $earliest
+        }
+        lassign $best net arrival distance
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
+        detailed_placement
+        estimate_parasitics -placement
+        set sram_arrival [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_max_rise]
+        set cell_delay [expr {$sram_arrival - $arrival}]
+        puts [format "sram branch: %s from %s at %.1f ps, target %.1f" $inst_name [$net getName] $sram_arrival $target]
+        if {$sram_arrival <= $target + 5.0} {
+            break
+        }
+    }
+
+    # Delay buffers where even the latest net leaves too large a lead. They
+    # go ahead of the branch's cell, which alone drives the SRAM's clock pin
+    # of 25 fF.
+    set delays 0
+    while {$target - $sram_arrival > 8.0 && $delays < 6} {
+        set delay [odb::dbInst_create $block $delay_buffer_cell sram_clock_delay_${made}_[incr delays]]
+        set feed [odb::dbNet_create $block sram_clock_feed_${made}_$delays]
+        $feed setSigType CLOCK
+        set upstream [$input getNet]
+        $input disconnect
+        [$delay findITerm A] connect $upstream
+        [$delay findITerm Y] connect $feed
+        $input connect $feed
+        set input [$delay findITerm A]
+        $delay setLocation $pin_x $pin_y
+        $delay setPlacementStatus PLACED
+        detailed_placement
+        estimate_parasitics -placement
+        set sram_arrival [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_max_rise]
+        puts [format "sram branch: %s with %d delay buffers at %.1f ps, target %.1f" $inst_name $delays $sram_arrival $target]
+    }
+    global_connect
+    lappend sram_branches [list $inst_name $registers]
+    puts [format "sram branch: %s by %s from %s (%.1f ps), %d delay buffers, lead %.1f ps at the slow corner" \
+        $inst_name [$cell getName] [$net getName] $arrival $delays [expr {$mean - $sram_arrival}]]
+}
