@@ -37,12 +37,13 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
-# Encoder partition, hardened on its own and placed twice
+# Encoder partition, hardened on its own and placed twice, with the views
+# of the routed block
 [[macro]]
 name = "mipg_enc"
-lef = "build/mipg_enc/views/mipg_enc.lef"
+lef = "build/mipg_enc/abstract/mipg_enc.lef"
 gds = "build/mipg_enc/final/mipg_enc.gds"
-lib = { slow = "build/mipg_enc/views/mipg_enc_ss.lib", typical = "build/mipg_enc/views/mipg_enc_tt.lib", fast = "build/mipg_enc/views/mipg_enc_ff.lib" }
+lib = { slow = "build/mipg_enc/abstract/mipg_enc_ss.lib", typical = "build/mipg_enc/abstract/mipg_enc_tt.lib", fast = "build/mipg_enc/abstract/mipg_enc_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -30,6 +30,12 @@ load_ff = 4
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
+# Metadata SRAMs: not in the partition, but the top's bench, in which the
+# partition is tested, instantiates them
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mipg_enc_func.sdc"]
