@@ -20,3 +20,29 @@ enc-4,mipg_enc,,cts,-52.9,-18539.5,4.2,,,11547,,20461,enc_first_cts.rst
 top-9,mipg,4,place,19.2,0.0,7.9,0.097,,76244,24036,112509,top_lanes4.rst
 bench-lanes,mipg,4/8,bench,,,,,,,,,bench_lanes.rst
 power-1,mipg,4,place (estimate),,,,,,,,,power_estimate.rst
+enc-5,mipg_enc,,place,7.4,0.0,3.6,,,11547,4313,20721,enc_clock_tree.rst
+enc-5,mipg_enc,,cts,-39.3,-7045.0,9.6,,,11547,,20721,enc_clock_tree.rst
+enc-6,mipg_enc,,cts,-19.2,-2788.3,10.0,,,11547,,20721,enc_clock_tree.rst
+enc-7,mipg_enc,,cts,0.2,0.0,10.0,,,11547,,20676,enc_clock_tree.rst
+enc-8,mipg_enc,,cts,-5.3,-16.8,10.1,,,11547,,20676,enc_clock_tree.rst
+enc-9,mipg_enc,,place,16.0,0.0,2.3,,,11547,4257,20676,enc_clock_tree.rst
+enc-9,mipg_enc,,cts,16.4,0.0,10.0,,,11547,4530,20676,enc_clock_tree.rst
+enc-9,mipg_enc,,grt,5.4,0.0,10.0,,,11547,4586,20676,enc_route.rst
+enc-9,mipg_enc,,final,9.3,0.0,8.8,,0,11547,4586,20676,enc_route.rst
+enc-10,mipg_enc,,place,32.0,0.0,2.4,,,11547,4262,20676,enc_route.rst
+enc-10,mipg_enc,,cts,8.7,0.0,10.0,,,11547,4536,20676,enc_route.rst
+enc-10,mipg_enc,,grt,11.4,0.0,10.0,,,11547,4590,20676,enc_route.rst
+enc-10,mipg_enc,,final,19.8,0.0,8.2,,0,11547,4590,20676,enc_route.rst
+top-10,mipg,4,place,-31.2,-81.2,7.9,,,76244,,112341,top_placement_scan.rst
+top-11,mipg,4,place,-142.0,-4853.8,13.8,,,76244,,,top_placement_scan.rst
+top-12,mipg,4,place,-72.7,-171.8,7.8,,,76244,,,top_placement_scan.rst
+top-13,mipg,4,place,22.7,0.0,7.9,,,76244,,112035,top_placement_scan.rst
+top-13,mipg,4,cts,11.9,0.0,1.7,,,76244,,112035,top_clock_tree_route.rst
+top-14,mipg,4,place,19.3,0.0,14.0,,,76244,,112217,top_placement_scan.rst
+top-14,mipg,4,cts,-29.9,-1035.9,10.0,,,76244,,112217,top_clock_tree_route.rst
+top-14,mipg,4,grt,-49.4,-1866.1,-25.0,,,76244,,112217,top_clock_tree_route.rst
+top-15,mipg,4,cts,2.7,0.0,10.0,,,76244,,112217,top_clock_tree_route.rst
+top-15,mipg,4,grt (failed),-136.3,-1596.9,,,,76244,,112217,top_clock_tree_route.rst
+top-16,mipg,4,place,-31.6,-303.6,13.8,,,76244,,112217,top_clock_tree_route.rst
+top-16,mipg,4,cts,-81.7,-2256.0,1.4,,,76244,,112217,top_clock_tree_route.rst
+top-16,mipg,4,grt,-93.5,-28478.1,2.4,,,76244,,112217,top_clock_tree_route.rst
