@@ -46,3 +46,4 @@ top-15,mipg,4,grt (failed),-136.3,-1596.9,,,,76244,,112217,top_clock_tree_route.
 top-16,mipg,4,place,-31.6,-303.6,13.8,,,76244,,112217,top_clock_tree_route.rst
 top-16,mipg,4,cts,-81.7,-2256.0,1.4,,,76244,,112217,top_clock_tree_route.rst
 top-16,mipg,4,grt,-93.5,-28478.1,2.4,,,76244,,112217,top_clock_tree_route.rst
+enc-signoff-1,mipg_enc,,signoff,26.6,0.0,7.9,0,0,11547,4553,20671,enc_signoff.rst
