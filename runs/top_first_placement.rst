@@ -30,7 +30,7 @@ ideal clocks:
 ===== ================ ========= ========= ========= ===========
 Run   RTL              Cells     WNS (ps)  TNS (ps)  Overflow
 ===== ================ ========= ========= ========= ===========
-top-1 placeholder rq   155,874   failed the legality check
+top-1 placeholder rq   155,874   .         .         .
 top-2 placeholder rq   155,874   -19.3     -19.3     0.099
 top-3 complete         160,814   +22.9     0         0.098
 ===== ================ ========= ========= ========= ===========
