@@ -56,8 +56,15 @@ rdq_addr1        35
 rdq_mask         2
 rsp_valid        1      beat from the top's response skid buffer
 rsp_ready        1      from the request unit
+rsp_ready_copy   8      copies of rsp_ready, one for each 64-bit group
 rsp_in           512
 ================ ====== ===============================================
+
+The response skid buffer is built as eight groups of 64 bits, each with
+its own control flops. The request unit registers ``rsp_ready`` once more
+for each group (``rsp_ready_copy``), so that no copy drives more than the
+128 data flops of its group. All copies take the same value every cycle.
+Group 0 gives ``mem_rd_rsp_ready`` and ``rsp_valid``.
 
 Request unit to filter
 ----------------------

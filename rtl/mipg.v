@@ -244,22 +244,36 @@ module mipg #(
   assign mem_rd_req_mask  = rd_req_payload[71:70];
 
   // Read port: response skid buffer, its entries right behind the pins
+  // The buffer is built as eight 64-bit groups, each with its own control
+  // flops and its own copy of rsp_ready, because one control set drove all
+  // 1,024 data flops through ten levels of buffers. Group 0 gives the
+  // port's ready and the request unit's valid.
   wire         rsp_valid;
-  wire         rsp_ready;
+  wire [7:0]   rsp_ready_copy;
   wire [511:0] rsp_in;
+  wire [7:0]   rsp_group_in_ready;
+  wire [7:0]   rsp_group_out_valid;
 
-  mipg_skid #(
-    .WIDTH (512)
-  ) u_rsp_skid (
-    .clk       (clk),
-    .rst       (port_reset),
-    .in_valid  (mem_rd_rsp_valid),
-    .in_ready  (mem_rd_rsp_ready),
-    .in_data   (mem_rd_rsp_data),
-    .out_valid (rsp_valid),
-    .out_ready (rsp_ready),
-    .out_data  (rsp_in)
-  );
+  genvar rsp_group;
+  generate
+    for (rsp_group = 0; rsp_group < 8; rsp_group = rsp_group + 1) begin : g_rsp_group
+      mipg_skid #(
+        .WIDTH (64)
+      ) u_rsp_skid (
+        .clk       (clk),
+        .rst       (port_reset),
+        .in_valid  (mem_rd_rsp_valid),
+        .in_ready  (rsp_group_in_ready[rsp_group]),
+        .in_data   (mem_rd_rsp_data[64*rsp_group +: 64]),
+        .out_valid (rsp_group_out_valid[rsp_group]),
+        .out_ready (rsp_ready_copy[rsp_group]),
+        .out_data  (rsp_in[64*rsp_group +: 64])
+      );
+    end
+  endgenerate
+
+  assign mem_rd_rsp_ready = rsp_group_in_ready[0];
+  assign rsp_valid = rsp_group_out_valid[0];
 
   // Request unit
   wire            tile_valid;
@@ -294,7 +308,8 @@ module mipg #(
     .rdq_addr1     (rdq_addr1),
     .rdq_mask      (rdq_mask),
     .rsp_valid     (rsp_valid),
-    .rsp_ready     (rsp_ready),
+    .rsp_ready     (),
+    .rsp_ready_copy (rsp_ready_copy),
     .rsp_in        (rsp_in),
     .tile_valid    (tile_valid),
     .tile_ready    (tile_ready),

@@ -25,6 +25,7 @@ module mipg_rq #(
   output reg  [1:0]             rdq_mask,
   input  wire                   rsp_valid,
   output reg                    rsp_ready,
+  output reg  [7:0]             rsp_ready_copy,
   input  wire [511:0]           rsp_in,
 
   output wire                   tile_valid,
@@ -637,14 +638,18 @@ module mipg_rq #(
     end
   end
 
+  // One copy of rsp_ready for each 64-bit group of the response skid
+  // buffer, so that no copy drives more than a group's enables.
   always @(posedge clk) begin
     if (rst || job_start) begin
       rsp_ready <= 1'b0;
+      rsp_ready_copy <= 8'd0;
       for (d = 0; d < NDEC; d = d + 1) begin
         credit[d] <= QUEUE_DEPTH;
       end
     end else begin
       rsp_ready <= next_room;
+      rsp_ready_copy <= {8{next_room}};
       for (d = 0; d < NDEC; d = d + 1) begin
         credit[d] <= credit_next[d];
       end
