@@ -132,6 +132,112 @@ Parasitics are extracted from SPEF once the routed level has one, and until
 then estimated from the placement, which marks every power figure as an
 estimate.
 
+Scan shift
+----------
+
+``make scan-shift`` shifts a pattern through every scan chain of the routed
+netlists, the encoder's first and then the top's. It reads
+``build/mipg_enc/final/mipg_enc.v`` and ``build/mipg/final/mipg.v``, with
+the encoder's netlist linked under both instances at the top, and fails
+when either is missing. ``SCAN_ENC`` and ``SCAN_TOP`` replace them.
+
+``scripts/scan_chains.py`` first traces each chain from ``scan_in[k]`` to
+``scan_out[k]``, from each flop's ``SI`` to its ``QN`` through buffers,
+inverters and lockup latches. At the top it enters an encoder instance at a
+``scan_in`` pin and leaves it at the ``scan_out`` pin where that chain of
+the partition ends. The kit's scan flop has only ``QN``, so every flop
+inverts, and a chain inverts when the count of flops and inverters on it
+is odd. A flop's clock is the port found behind its clock pin through
+the tree and the clock gates. Length, inversion and clock of every chain go
+to ``build/own/scan/LEVEL/chains.txt``, with the first and last flop and the
+partition chains it passes through.
+
+The script then writes a testbench for the level. It holds the
+case-analysis values of the level's shift-mode constraints (``scan_en``
+high), runs every clock of those constraints at its period of 10 ns and
+asserts the resets for four cycles, which cannot disturb the shift because
+every flop resets through its data input. A random pattern 64 bits longer
+than the longest chain is then shifted into all chains at once, each on its
+own clock. Each bit goes in at a falling edge, where ``scan_out[k]`` is
+sampled too, so the output must give back the bit that went in exactly
+``length`` cycles earlier, inverted where the chain inverts. hclk trails
+clk by a quarter period. A link from a clk flop into an hclk flop without a
+lockup latch then races and shows as a chain one flop short.
+
+The cells run on the kit's own Verilog models, which cover the RVT cells
+only. Each LVT and SLVT cell of the netlists becomes a shell around its RVT
+model, and taps and fillers become empty modules. The SRAMs and the RVT
+clock gate take the models in ``tb/models``. Flops and latches switch 10 ps
+after their clock edge, so that a deep branch of the zero-delay clock tree
+never takes the new value of a flop on a shallow one.
+
+The check fails on any of these, and prints ``PASS`` only when none is
+seen:
+
+================================================================= =========
+Fault                                                             Found by
+================================================================= =========
+a netlist or the constraints missing                              script
+a chain that stops, forks, loops or ends on another ``scan_out``  trace
+a flop on no chain                                                trace
+a flop whose clock is none of the shift-mode constraints' clocks  trace
+a chain without a flop                                            testbench
+a wrong or unknown bit on ``scan_out[k]`` after ``length`` cycles testbench
+================================================================= =========
+
+A fault found by the trace stops the check before the simulation. A failing
+chain is reported with its counts of wrong and unknown bits and with the
+length and inversion that fit its output, if any do. A chain that takes
+flops of both clocks, or ends on a synchronizer's first stage, is reported
+on a ``WARNING`` line but does not fail by itself.
+
+``make scan-shift-selftest`` breaks one link in a copy of a netlist and
+passes only when the check fails on that link:
+
+========================================== ==================================
+Broken link                                Seen
+========================================== ==================================
+encoder, first scan flop's ``SI`` tied low the trace stops after the flop
+                                           before it
+encoder, first scan flop's ``SE`` tied low chain 0, 34 wrong bits of 64, no
+                                           length fits
+top, first scan flop's ``SE`` tied low     chain 5, 6,491 unknown bits of
+                                           6,491
+========================================== ==================================
+
+A tied ``SE`` leaves the netlist whole for the trace, so only the shift can
+find it.
+
+We ran both targets on the routed encoder and, because the top was not yet
+routed, on a netlist written from the top's clock tree database. Both
+levels passed:
+
+========= ========= ======== ======== =====
+Level     Chains    Length   Inverted Clock
+========= ========= ======== ======== =====
+mipg_enc  0 and 1   3,214    no       clk
+mipg      0         8,153    yes      clk
+mipg      1 to 13   1,727    yes      clk
+mipg      14        8,154    no       clk
+mipg      15        351      yes      hclk
+========= ========= ======== ======== =====
+
+Every one of the 39,109 flops is on a chain, no chain takes both clocks and
+none ends on a synchronizer's first stage. Chains 0 and 14 each carry both
+chains of one encoder instance, because the stitch takes a partition's
+chain as one link. They are almost five times as long as the other clk
+chains and set the shift time.
+
+========= ============ ========= ============ ============ ============
+Level     Shift cycles Trace     Trace memory Simulation   Sim. memory
+========= ============ ========= ============ ============ ============
+mipg_enc  3,278        7 s       0.2 GB       2 to 3 s     0.3 GB
+mipg      8,218        22 s      0.7 GB       19 to 22 s   0.6 to 0.8 GB
+========= ============ ========= ============ ============ ============
+
+The whole ``scan-shift`` took about a minute on four cores, and the
+self-test between one and one and a half minutes.
+
 Results
 -------
 
@@ -185,3 +291,161 @@ Check               Bad input                                     Seen
 
 ``scripts/power_window.py`` fails on a log without its window, and
 ``power_loads.py`` on a folder without runs, as their usage texts show.
+
+Flat timing
+-----------
+
+The top's own flow times each encoder instance through the partition's
+Liberty views. ``make flat-timing`` times the routed design as one netlist
+instead, so that the clock arrival at each instance's pins, the wires on
+both sides of its boundary and the paths inside it are timed together.
+Each run links the top's final netlist (``build/mipg/final/mipg.v``) with
+the partition's (``build/mipg_enc/final/mipg_enc.v``), reads the top's SPEF
+and then the partition's SPEF onto ``u_enc_l1`` and ``u_enc_l23``, and
+reads the sign-off constraints of one mode (``constraints/mipg_func.sdc`` or
+``constraints/mipg_shift.sdc``) with propagated clocks. The constraints come
+after the parasitics, so that the port budgets count from the mean clock
+arrival on extracted wires. Every corner (SS, TT and FF) and mode runs in a
+session of its own, because a session with several corners loaded can give
+the fast corner slow delays. Two runs go at a time, with four threads each.
+
+Each run writes ``build/own/flat/mipg_CORNER_MODE.rpt``, which holds the
+five worst setup and hold paths of each path group three times: over the
+whole design, through the pins of either instance, and from and to the
+cells inside each instance. The run prints these figures:
+
+=================================== ==============================================
+Figure                              Meaning
+=================================== ==============================================
+``setup_wns_ps``, ``hold_wns_ps``   worst slack over all paths
+``setup_tns_ps``, ``hold_tns_ps``   total negative slack
+``setup_failing_endpoints``, ...    endpoints with negative slack
+``boundary_setup_wns_ps``, ...      worst slack through the pins of an instance
+``u_enc_l1_setup_wns_ps``, ...      worst slack inside one instance
+``unlinked_cells``                  cells without a library cell, fill and taps
+                                    aside
+``unannotated_nets``                driven nets without parasitics
+``partially_annotated_nets``        nets with parasitics for only some pins
+``unconstrained_endpoints``         endpoints that no check times
+=================================== ==============================================
+
+A run fails when any slack is negative, when one of the last four figures
+is not zero, when a file is missing or can't be read, when a SPEF names
+another design in its header, and when a group of paths above has no timed
+path at all. Two kinds of endpoint are let through and counted in a note:
+those timed on one side only, such as the first stage of the core reset
+synchronizer, whose hold from ``rst_n`` the constraints cut, and inputs that
+drive nothing (``ahb_htrans[0]``). A driver without loads needs no
+parasitics either. The partition has two of them, buffers whose input is
+tied low and whose output is left open.
+
+``scripts/flat_compare.py`` then puts each worst slack next to the top's
+own final report (``build/mipg/final/timing.rpt``), and the slack inside
+each instance next to the partition's own (``build/mipg_enc/final/timing.rpt``),
+with the difference. The own runs time SS and FF together with the flow's
+constraints, so TT has no counterpart, nor has setup in the shift mode.
+The lowest hold slack inside an instance over all corners and modes is
+printed as ``FIGURE flat_compare u_enc_l1_hold_margin_ps``, with its change
+against the partition alone. That change is the hold margin that the
+partition has to keep for its place in the top.
+
+For development, ``FLAT_LEVEL=mipg_enc`` times the partition alone,
+``FLAT_BUILD`` points at a copy of the build folders, and
+``FLAT_ESTIMATE_FROM=build/mipg/cts/mipg.odb`` takes the top's netlist and
+parasitics estimated from the placement of an unrouted database. Such a run
+is marked as estimated and always fails.
+
+The top is not routed yet, so the check has not run on it. On the
+partition alone every run passed, in about 2.5 s and 0.36 GB each, and the
+slack at SS and FF equals the partition's own final report:
+
+====== ====== ========== =========
+Corner Mode   Setup (ps) Hold (ps)
+====== ====== ========== =========
+SS     func   19.9       25.7
+SS     shift  5684.4     25.7
+TT     func   106.3      14.7
+TT     shift  5766.3     14.7
+FF     func   146.0      8.6
+FF     shift  5806.0     8.6
+====== ====== ========== =========
+
+With the top's clock-tree database and estimated parasitics, a run of the
+whole hierarchy took 12 to 17 s and 1.5 GB, and the paths inside both
+instances had the same slack as in the partition alone.
+
+``make flat-timing-selftest`` runs the check at SS in the functional mode,
+first on the good inputs (the top once it is routed, the partition alone
+until then) and then on each bad input below. It passes only when every bad
+input fails with a fault that the good run does not show. The bad inputs
+are written afresh on every run.
+
+==================================================== =================================
+Bad input                                            Seen on the partition alone
+==================================================== =================================
+the partition's SPEF without its first loaded net    1 driven net without parasitics
+``clk`` at a period of 400 ps                        ``setup_wns_ps`` -260.1
+the constraints without ``set_output_delay``         326 endpoints unconstrained
+one ``BUFx2_ASAP7_75t_L`` renamed to an unknown cell 1 instance without a library cell
+a SPEF that does not exist                           cannot read, FAIL
+==================================================== =================================
+
+Clock reports
+-------------
+
+``make clock-report`` reads each level's final database and SPEF
+(``build/LEVEL/final/LEVEL.odb`` and ``LEVEL.spef``) with the flow's
+libraries, the partition's abstract views at the top, and the functional
+constraints with propagated clocks. SS and FF run in sessions of their own.
+Arrivals are late at SS and early at FF, as in the flow's own reports. For
+each clock (``clk``, and ``hclk`` at the top) a run prints these figures:
+
+========================================= =============================================
+Figure                                    Meaning
+========================================= =============================================
+``registers``                             register clock pins, clock gates and macros
+                                          aside
+``insertion_{min,mean,max}_ps``           arrival of the rising edge at those pins
+``register_spread_ps``                    latest minus earliest of those arrivals
+``macro_arrival_{min,max}_ps``            arrival at the clock pins of the SRAMs and,
+                                          at the top, of the partition instances
+``setup_skew_ps``, ``hold_skew_ps``       the timer's clock skew report
+``port_registers``                        registers on port paths, picked as in
+                                          ``flow/reports.tcl``
+``port_register_offset_ps``               their largest offset from the clock's mean
+========================================= =============================================
+
+The timer's skew pairs every launch and capture pin that a path joins,
+clock gate pins included, so it can lie far above the register spread.
+Inside the partition at SS it reads 210 ps, between a register at the end
+of the tree and the clock gate near its root, while the registers spread
+over 14 ps.
+
+Once for each level, ``sram_hold_buffers`` counts the buffers and delay
+cells that hold repair put into the fan-in of the SRAMs' ``ce_in``,
+``we_in``, ``addr_in`` and ``wd_in`` pins. Hold repair names its cells
+``holdN``, and a cell that feeds several SRAMs counts once. The report
+(``build/own/flat/clock_LEVEL_CORNER.rpt``) gives the count for each SRAM,
+the arrival at each macro and the earliest and latest register.
+
+A run fails when the database, the SPEF or the constraints can't be read,
+or a clock reaches no register. ``CLOCK_STAGE=cts`` reads the clock-tree
+database instead, with parasitics estimated from the placement, and always
+fails.
+
+================================ ============== ============== ==============
+Figure                           partition, SS  partition, FF  top (tree), SS
+================================ ============== ============== ==============
+``clk registers``                6428           6428           25902
+``clk insertion_mean_ps``        246.4          124.8          456.4
+``clk register_spread_ps``       13.6           8.7            41.3
+``clk macro_arrival_min_ps``     144.9          73.4           174.0
+``clk port_register_offset_ps``  6.3            4.9            20.4
+``hclk insertion_mean_ps``       .              .              210.7
+``hclk register_spread_ps``      .              .              10.7
+``sram_hold_buffers``            0              0              0
+================================ ============== ============== ==============
+
+The partition's figures come from its final layout. The top's come from
+its clock-tree database with estimated parasitics, so that run failed as
+it must. Each run took about 3 s at the partition and 7 s at the top.
