@@ -76,9 +76,9 @@ tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $T
 
 # Pins
 # Data comes from the cascade below and leaves for the write ports above, so
-# the write port's outputs are on the north edge and all else on the south
-# edge, both within the channel between the SRAMs.
-set north [lmap port [get_ports {wr_valid wr_addr* wr_data*}] { get_name $port }]
+# the write port, its ready included, is on the north edge and all else on
+# the south edge, both within the channel between the SRAMs.
+set north [lmap port [get_ports {wr_valid wr_ready wr_addr* wr_data*}] { get_name $port }]
 set south {}
 foreach port [get_ports *] {
     if {[get_name $port] ni $north} {
