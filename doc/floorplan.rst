@@ -61,8 +61,8 @@ The two staging SRAMs stand upright at the west and east ends of the core,
 flush with its edge, with their pins turned to the logic between them (the
 west one mirrored). The channel between them is 49 um wide, and bands of
 logic about 25 um high run above and below them across the whole width.
-Write-port outputs (``wr_*``) leave on the north edge towards the top's
-port registers. All other pins, the word input, the code output and the
+The write port's pins (``wr_*``, its ready included) are on the north
+edge towards the top's port registers. All other pins, the word input, the code output and the
 controls, are on the south edge, where the cascade and the output metadata
 unit are. Both groups stay within the channel.
 
@@ -82,11 +82,15 @@ North band
    A strip of 15.12 um along the north edge holds the write-port registers
    and the port 1 arbiter, so that the output metadata unit reaches
    ``mem_wr1`` along it. The partitions stand directly below the strip in
-   the two corners. Between them, under the strip, stand the two metadata
-   SRAMs, 40 um apart with their pins turned towards each other: the output
-   metadata SRAM towards ``u_enc_l23`` and write port 1, the source
-   metadata SRAM towards the request unit. The read port's registers and
-   the request unit fill the space between them.
+   the two corners. Between them, under the strip, the two metadata SRAMs
+   stand against the partitions' inner edges with their pins turned to the
+   middle: the output metadata SRAM beside ``u_enc_l23`` and write port 1,
+   the source metadata SRAM beside ``u_enc_l1``. The read port's registers,
+   the request unit and the decoders fill the open channel between them.
+   The SRAMs first stood 40 um apart in the middle, which left a channel of
+   26 um beside ``u_enc_l1`` where the read path and write port 0 met, and
+   global routing overflowed there (run record "Top: clock tree and global
+   route").
 
 South band
    Slot ``s`` of the tile buffer feeds lanes ``2s`` and ``2s+1``, so its two
@@ -110,10 +114,13 @@ the slices by the decoders (``g_dec[d]``) in the netlist, so the same script
 serves both values of LANES.
 
 The pass-through registers are held to two columns of 10.8 um, level with
-the pins: stage 1 (``u_pt.stage_*``) at the edge of logic nearest to the
-west third of the width and stage 2 (``u_pt.out_*``) nearest to the east
-third, so that the three legs of the bus are alike in length. Other cells
-may share the columns.
+the pins: stage 1 (``u_pt.stage_*``) a quarter of the width in from the
+west edge and stage 2 (``u_pt.out_*``) a quarter in from the east edge. The
+legs from the pins have half a cycle each and the leg between the stages a
+whole one, so the legs are about 87, 175 and 87 um long. Other cells may
+share the columns. The columns first stood at the nearest edges of logic to
+a third of the width, which made the pin legs 135 um long and the middle
+one 81 um, and the pin legs missed setup by up to 16 ps at global route.
 
 Macros are placed on a 2.16 um step in y, where the 0.27 um rows and the
 0.048 um M4 tracks of their pins meet, and on a 0.432 um step in x, rounded

@@ -11,7 +11,7 @@ foreach vt {L SL R} {
 read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 if {$level eq "mipg"} {
-    read_lef build/mipg_enc/abstract/mipg_enc.lef
+    read_lef [file join [file dirname $build] mipg_enc abstract mipg_enc.lef]
 }
 read_def $build/$stage/$level.def
 

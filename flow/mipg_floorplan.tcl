@@ -7,7 +7,7 @@ foreach vt {L SL R} {
 }
 read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $platform/lef/fakeram7_256x32.lef
-read_lef build/mipg_enc/abstract/mipg_enc.lef
+read_lef [file join [file dirname $::env(BUILD)] mipg_enc abstract mipg_enc.lef]
 source flow/setup.tcl
 
 read_verilog $build/synth/mipg.v
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set figures [open build/mipg_enc/floorplan/area.txt]
+set figures [open [file join [file dirname $build] mipg_enc floorplan area.txt]]
 set partition_figures [dict create {*}[read $figures]]
 close $figures
 set partition_content [expr {[dict get $partition_figures cell_area_um2] + [dict get $partition_figures macro_area_um2]}]
@@ -145,11 +145,15 @@ dict for {slice members} $tile_srams {
         } else {
             set outer_west [expr {$column == 0}]
         }
+        # Columns that meet at an inner slice edge keep a halo between them,
+        # because the router reads their obstructions as too close.
+        set inner_left [expr {$slice > 0 ? $MACRO_PLACE_HALO / 2 : 0}]
+        set inner_right [expr {$slice < $slices - 1 ? $MACRO_PLACE_HALO / 2 : 0}]
         if {$outer_west} {
-            set x [step_up $slice_left 0.432]
+            set x [step_up [expr {$slice_left + $inner_left}] 0.432]
             set orient MY
         } else {
-            set x [step_down [expr {$slice_right - $width}] 0.432]
+            set x [step_down [expr {$slice_right - $inner_right - $width}] 0.432]
             set orient R0
         }
         set y [step_up $core_bottom 2.16]
@@ -163,21 +167,20 @@ dict for {slice members} $tile_srams {
 }
 
 # Metadata SRAMs
-# They stand in the north band on either side of the read port, under the
-# strip: the output metadata SRAM towards write port 1 and u_enc_l23, the
-# source metadata SRAM towards the request unit's side, pins to the middle.
-set middle [expr {($core_left + $core_right) / 2}]
+# They stand against the partitions' inner edges, pins to the middle: the
+# output metadata SRAM beside u_enc_l23 and write port 1, the source
+# metadata SRAM beside u_enc_l1. The middle of the north band then stays
+# one open channel for the read path from the pins down to the decoders.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_256x32"} {
         continue
     }
     lassign [size_of $inst] width height
+    set y [step_down [expr {$partition_top - $height}] 2.16]
     if {[string match *u_omd* [$inst getName]]} {
-        set x [step_down [expr {$middle - $METADATA_GAP / 2 - $width}] 0.432]
-        place_fixed $inst $x [step_down [expr {$partition_top - $height}] 2.16] MY
+        place_fixed $inst [step_up [expr {$west_partition_right + $MACRO_PLACE_HALO}] 0.432] $y MY
     } else {
-        set x [step_up [expr {$middle + $METADATA_GAP / 2}] 0.432]
-        place_fixed $inst $x [step_down [expr {$partition_top - $height}] 2.16] R0
+        place_fixed $inst [step_down [expr {$east_partition_left - $MACRO_PLACE_HALO - $width}] 0.432] $y R0
     }
 }
 
@@ -195,6 +198,7 @@ proc span {left right} {
 
 # North: the read port in the middle, each write port above its encoder,
 # clock and reset beside the read port
+set middle [expr {($core_left + $core_right) / 2}]
 set read_port [port_names {mem_rd_*}]
 set_io_pin_constraint -pin_names [concat $read_port [port_names {clk rst_n}]] \
     -region top:[span [expr {$middle - $READ_PORT_SPAN / 2}] [expr {$middle + $READ_PORT_SPAN / 2}]]
@@ -229,27 +233,27 @@ set_io_pin_constraint -mirrored_pins $pairs
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance 2 -min_distance_in_tracks
 
 # Pass-through registers
-# Stage 1 stands near the west third of the width and stage 2 near the east
-# third, so that the three legs of the bus are alike. Each stage is held to
-# a column at the nearest edge of the logic between SRAM columns, level
-# with the pins, which other cells may share.
+# The legs from the pins have half a cycle each and the leg between the
+# stages a whole one, so stage 1 stands a quarter of the width in from the
+# west edge and stage 2 a quarter in from the east edge. Each stage is held
+# to a column in the logic between SRAM columns, level with the pins, which
+# other cells may share.
 proc column_at {x gaps width} {
     set best {}
     foreach gap $gaps {
         lassign $gap left right
-        foreach edge [list $left [expr {$right - $width}]] {
-            set distance [expr {abs($edge + $width / 2 - $x)}]
-            if {![llength $best] || $distance < [lindex $best 0]} {
-                set best [list $distance $edge]
-            }
+        set column [expr {min(max($x - $width / 2, $left), $right - $width)}]
+        set distance [expr {abs($column + $width / 2 - $x)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $column]
         }
     }
     lindex $best 1
 }
 set low [expr {$core_bottom + $PASS_THROUGH_LOW}]
 set high [expr {$core_bottom + $PASS_THROUGH_HIGH}]
-foreach stage {stage out} third {1 2} {
-    set left [column_at [expr {$core_left + $third * $core_width / 3}] $gaps $PASS_THROUGH_COLUMN]
+foreach stage {stage out} quarter {1 3} {
+    set left [column_at [expr {$core_left + $quarter * $core_width / 4}] $gaps $PASS_THROUGH_COLUMN]
     set region [odb::dbRegion_create $block pass_through_$stage]
     odb::dbBox_create $region [microns $left] [microns $low] [microns [expr {$left + $PASS_THROUGH_COLUMN}]] [microns $high]
     $region setRegionType INCLUSIVE

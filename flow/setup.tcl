@@ -8,7 +8,7 @@ source flow/$level.cfg
 
 # The partition's timing views: those of the placed block up to placement,
 # those of the routed block from the clock tree on
-set partition_views build/mipg_enc/views
+set partition_views [file join [file dirname $build] mipg_enc views]
 if {[info exists ::env(ENC_VIEWS)] && $::env(ENC_VIEWS) ne "none"} {
     set partition_views $::env(ENC_VIEWS)
 }
@@ -54,3 +54,7 @@ set_thread_count 4
 # Cells that repair keeps out, as in synthesis; the scan flops are allowed
 # here.
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFHQN* DFFL* DFFASR* DHL* DLL* ICG* *_ASAP7_75t_R]
+
+# Hold repair may use the delay cells. One of them stands in for three or
+# four buffers at FF, where the top's hold misses are.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]

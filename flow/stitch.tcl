@@ -36,8 +36,23 @@ proc pin_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Links: each is {x y name scan_input scan_output}, a flop or a partition's
-# own chain, which keeps the top's clock.
+# Chain lengths that each partition's own stitch wrote
+proc partition_chain_length {master link} {
+    set file [file join [file dirname $::build] $master place scan_chains.txt]
+    set stream [open $file]
+    set lengths [read $stream]
+    close $stream
+    foreach {chain length} $lengths {
+        if {$chain == $link} {
+            return $length
+        }
+    }
+    error "scan: no length for chain $link of $master in $file"
+}
+
+# Links: each is {x y name scan_input scan_output weight}, a flop or a
+# partition's own chain, which keeps the top's clock and weighs as many
+# flops as it holds.
 set domains {}
 set port_of {}
 foreach inst [$block getInsts] {
@@ -50,7 +65,7 @@ foreach inst [$block getInsts] {
         }
         set domain [dict get $port_of $clock_net]
         lassign [pin_center [$inst findITerm CLK]] x y
-        dict lappend domains $domain [list $x $y [$inst getName] [$inst findITerm SI] [$inst findITerm QN]]
+        dict lappend domains $domain [list $x $y [$inst getName] [$inst findITerm SI] [$inst findITerm QN] 1]
     } elseif {[$master isBlock] && [$inst findITerm scan_in\[0\]] ne "NULL"} {
         for {set link 0} {[$inst findITerm scan_in\[$link\]] ne "NULL"} {incr link} {
             set input [$inst findITerm scan_in\[$link\]]
@@ -62,7 +77,8 @@ foreach inst [$block getInsts] {
                 $input disconnect
             }
             lassign [pin_center $input] x y
-            dict lappend domains clk [list $x $y [$inst getName]/$link $input [$inst findITerm scan_out\[$link\]]]
+            dict lappend domains clk [list $x $y [$inst getName]/$link $input [$inst findITerm scan_out\[$link\]] \
+                [partition_chain_length [[$inst getMaster] getName] $link]]
         }
     }
 }
@@ -83,19 +99,35 @@ proc output_net {iterm name} {
     return $net
 }
 
-# Order: the domain is cut into as many vertical bands as it has chains.
-# Each chain runs north through the west half of its band and back south
-# through the east half, so that both ends lie near the south edge, where
-# the scan ports are.
+# Order: the domain is cut into as many vertical bands as it has chains,
+# each holding about the same count of flops. Each chain runs north through
+# the west half of its band and back south through the east half, so that
+# both ends lie near the south edge, where the scan ports are.
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set made 0
+set lengths {}
 dict for {domain range} $SCAN_CHAINS {
     lassign $range first last
     set chains [expr {$last - $first + 1}]
     set links [lsort -integer -index 0 [dict get $domains $domain]]
-    set count [llength $links]
+    set total 0
+    foreach link $links {
+        incr total [lindex $link 5]
+    }
+    set bands {}
+    set band {}
+    set weight 0
+    foreach link $links {
+        lappend band $link
+        incr weight [lindex $link 5]
+        if {$weight * $chains >= $total * ([llength $bands] + 1) && [llength $bands] < $chains - 1} {
+            lappend bands $band
+            set band {}
+        }
+    }
+    lappend bands $band
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set band [lrange $links [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+        set band [lindex $bands $chain]
         set half [expr {[llength $band] / 2}]
         set order [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
             [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
@@ -112,11 +144,14 @@ dict for {domain range} $SCAN_CHAINS {
             set net [odb::dbNet_create $block scan_in\[$port\]]
             $in_term connect $net
         }
+        set length 0
         foreach link $order {
-            lassign $link x y name input output
+            lassign $link x y name input output weight
             $input connect $net
             set net [output_net $output scan_net_[incr made]]
+            incr length $weight
         }
+        lappend lengths $port $length
 
         # The scan output port loses its tie and takes a buffer on the last link.
         set out_term [$block findBTerm scan_out\[$port\]]
@@ -129,18 +164,27 @@ dict for {domain range} $SCAN_CHAINS {
             set out_net [odb::dbNet_create $block scan_out_net_$port]
             $out_term connect $out_net
         }
+        # The tied buffer that synthesis put on the port serves nothing now.
         foreach iterm [$out_net getITerms] {
             if {[$iterm isOutputSignal]} {
+                set old [$iterm getInst]
                 $iterm disconnect
+                if {[regexp {^BUF} [[$old getMaster] getName]]} {
+                    odb::dbInst_destroy $old
+                }
             }
         }
         set cell [odb::dbInst_create $block $buffer scan_out_buffer_$port]
         $cell setLocation [lindex $order end 0] [lindex $order end 1]
         [$cell findITerm A] connect $net
         [$cell findITerm Y] connect $out_net
-        puts "scan: chain $port on $domain, [llength $order] links"
+        puts "scan: chain $port on $domain, [llength $order] links, $length flops"
     }
 }
+file mkdir $build/place
+set stream [open $build/place/scan_chains.txt w]
+puts $stream $lengths
+close $stream
 
 # Tie cells left without a load
 foreach inst [$block getInsts] {

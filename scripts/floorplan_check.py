@@ -25,7 +25,6 @@ MAX_SIGNAL_LAYER = {"mipg": "M7", "mipg_enc": "M6"}
 SCAN_CHAINS = {"mipg": 16, "mipg_enc": 2}
 PARTITION_ABSTRACT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 NORTH_STRIP_UM = 15.12
-METADATA_GAP_UM = 40.0
 READ_PORT_SPAN_UM = 100.0
 PASS_THROUGH_UM = (4.0, 90.0)
 MACRO_STEP_UM = 2.16
@@ -39,7 +38,7 @@ TOP_SIDES = [
     (r"ahb_.*|irq|hclk|hresetn|scan_.*", "south"),
 ]
 PARTITION_SIDES = [
-    (r"wr_(valid|addr|data).*", "north"),
+    (r"wr_(valid|ready|addr|data).*", "north"),
     (r".*", "south"),
 ]
 
@@ -262,8 +261,11 @@ def check_top_macros(report, block):
                     f"mipg: output metadata SRAM west of the source metadata SRAM ({west.getName()}, {east.getName()})")
         report.rule(facing(west) == "east" and facing(east) == "west",
                     f"mipg: metadata SRAM pins face each other ({facing(west)}, {facing(east)})")
-        gap = um(block, east.getBBox().xMin() - west.getBBox().xMax())
-        report.rule(METADATA_GAP_UM <= gap < METADATA_GAP_UM + 2 * 0.432, f"mipg: metadata SRAMs {gap:.2f} um apart")
+        halo = HALO_UM["mipg"]
+        west_gap = um(block, west.getBBox().xMin() - partition_boxes["u_enc_l23"].xMax())
+        east_gap = um(block, partition_boxes["u_enc_l1"].xMin() - east.getBBox().xMax())
+        report.rule(halo <= west_gap < halo + 0.432 and halo <= east_gap < halo + 0.432,
+                    f"mipg: metadata SRAMs against the partitions' inner edges ({west_gap:.2f} and {east_gap:.2f} um)")
 
     # Tile buffer: each slice's SRAMs in columns on the south edge, pins towards the slice's middle
     decoders = {match.group(1) for inst in block.getInsts()
