@@ -62,6 +62,10 @@ ROUTED_INPUTS_mipg := $(ENC_ABSTRACT)
 ROUTED_VIEWS_mipg := $(BUILD)/mipg_enc/abstract
 ROUTED_VIEWS_mipg_enc := none
 
+# The top's stitch weighs each partition chain by the length that the
+# partition's own stitch wrote.
+PLACE_INPUTS_mipg := $(BUILD)/mipg_enc/place/scan_chains.txt
+
 FLOORPLAN_INPUTS_mipg := $(ENC_VIEWS) $(BUILD)/mipg_enc/abstract/mipg_enc.lef $(BUILD)/mipg_enc/floorplan/area.txt
 
 define level_steps
@@ -69,7 +73,8 @@ $(eval $(call layout,$(1),floorplan,flow/$(1)_floorplan.tcl,\
     constraints/$(1)_flow.sdc $(BUILD)/$(1)/synth/$(1).v $(FLOORPLAN_INPUTS_$(1)),synth))
 $(eval $(call layout,$(1),scan,flow/scan.tcl,$(BUILD)/$(1)/floorplan/$(1).odb,floorplan))
 $(eval $(call layout,$(1),pdn,flow/pdn.tcl,$(BUILD)/$(1)/scan/$(1).odb,scan))
-$(eval $(call layout,$(1),place,flow/place.tcl,flow/stitch.tcl constraints/$(1)_flow.sdc $(BUILD)/$(1)/pdn/$(1).odb,pdn))
+$(eval $(call layout,$(1),place,flow/place.tcl,flow/stitch.tcl constraints/$(1)_flow.sdc $(BUILD)/$(1)/pdn/$(1).odb \
+    $(PLACE_INPUTS_$(1)),pdn))
 $(eval $(call routed,$(1),cts,flow/cts.tcl flow/sram_branch.tcl $(BUILD)/$(1)/place/$(1).odb,place))
 $(eval $(call routed,$(1),grt,flow/grt.tcl $(BUILD)/$(1)/cts/$(1).odb,cts))
 $(eval $(call routed,$(1),drt,flow/drt.tcl $(BUILD)/$(1)/grt/$(1).odb,grt))

@@ -25,7 +25,7 @@ read_liberty $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_liberty $libs/fakeram7_64x256.lib
 if {$level eq "mipg"} {
     read_liberty $libs/fakeram7_256x32.lib
-    set enc_view build/mipg_enc/views/mipg_enc_ss.lib
+    set enc_view [file join [file dirname [file dirname $results]] mipg_enc views mipg_enc_ss.lib]
     if {[file exists $enc_view]} {
         read_liberty $enc_view
     }
