@@ -2,7 +2,9 @@
 #
 # Each step keeps a hash of its inputs' content in build/LEVEL/STEP.hash and
 # runs again only when that hash changes, so a file that is rewritten
-# unchanged costs nothing downstream.
+# unchanged costs nothing downstream. The build folder's own path is left
+# out of the hash, so that a build made in another folder (BUILD=...) stays
+# valid when it is moved.
 
 SYNTH := gatesyn
 PNR := laypnr -exit
@@ -24,7 +26,7 @@ FORCE:
 define step
 $(BUILD)/$(1)/$(2).hash: $(foreach before,$(4),$(BUILD)/$(1)/$(before).done) FORCE
 	@mkdir -p $$(@D)/logs
-	@( sha256sum $(3); echo '$(5)' ) | sha256sum > $$@.new
+	@( sha256sum $(3) | sed 's|$(BUILD)/|BUILD/|'; echo '$(subst $(BUILD)/,BUILD/,$(5))' ) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).hash
 	( $(5) ) > $(BUILD)/$(1)/logs/$(2).log 2>&1
