@@ -55,9 +55,7 @@ early: place
 # Continuous integration: the flow at full size through detailed routing
 # at both levels, with its checks, and the early sign-off of each placed
 # level
-# The top joins the routed checks once it first routes; until then it is
-# taken as far as its clock tree, the last step that completes.
-ci-flow: ci-check-mipg_enc top-cts
+ci-flow: ci-check-mipg_enc ci-check-mipg
 
 ci-early: place
 	signoff run signoff/mipg_enc.toml --early $(BUILD)/mipg_enc/place/mipg_enc.def --out $(BUILD)/signoff/early_mipg_enc
@@ -78,5 +76,17 @@ ci-function:
 
 ci-own: xcheck floorplan-check gating vt-mix
 
-ci-eq: eq-enc eq-top-synth
-	$(MAKE) eq-top-layout EQ_STAGE_mipg=cts
+ci-eq: eq-enc eq-top
+
+# Sign-off, outside CI: every level rebuilt to GDS with the hand-off views,
+# the sign-off command on each level, then the project's own checks. Every
+# part runs even when one before it fails, and the target fails if any did.
+.PHONY: signoff
+signoff: enc-gds enc-abstract top-gds handoff
+	@failed=0; \
+	signoff run signoff/mipg_enc.toml -j 4 --out $(BUILD)/signoff/mipg_enc || failed=1; \
+	signoff run signoff/mipg.toml -j 4 --out $(BUILD)/signoff/mipg || failed=1; \
+	for check in own-checks scan-shift flat-timing clock-report power-loads; do \
+	    $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed

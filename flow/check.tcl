@@ -1,8 +1,9 @@
 # Checks of a routed level for continuous integration: constraints,
 # macros, supplies, wiring, router markers and slack. Each fault is written
-# to ci.rpt as one line; the make target fails on any.
+# to ci.rpt as one line; the make target fails on any. The database is the
+# one after the timing ECO, the last step that routes.
 
-read_db $::env(BUILD)/drt/$::env(LEVEL).odb
+read_db $::env(BUILD)/eco/$::env(LEVEL).odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/${level}_flow.sdc
@@ -18,8 +19,31 @@ set setup_report $build/drt/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $setup_report
 set text [read [set in [open $setup_report]]]
 close $in
-if {[regexp {(\d+) unconstrained endpoints?} $text -> count] && $count > 0} {
-    lappend faults "constraints: $count unconstrained endpoints"
+# Two kinds are let through, each reasoned in the constraints: an input
+# that drives nothing, and the endpoints that the level's settings name in
+# UNTIMED_ENDPOINTS.
+set untimed {}
+if {[regexp {(\d+) unconstrained endpoints?} $text]} {
+    set listing [lindex [regexp -inline {unconstrained endpoints?\.\n((?:  \S+\n?)+)} $text] 1]
+    foreach name [split [string trim $listing] \n] {
+        set name [string trim $name]
+        set port [$block findBTerm $name]
+        if {$port ne "NULL" && [$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]] == 0} {
+            continue
+        }
+        set named 0
+        foreach pattern $UNTIMED_ENDPOINTS {
+            if {[string match $pattern $name]} {
+                set named 1
+            }
+        }
+        if {!$named} {
+            lappend untimed $name
+        }
+    }
+}
+if {[llength $untimed] > 0} {
+    lappend faults "constraints: [llength $untimed] unconstrained endpoints ([lrange $untimed 0 4])"
 }
 if {[regexp -nocase {unclocked|no clock} $text]} {
     lappend faults "constraints: register clock pins without a clock"
@@ -87,10 +111,14 @@ if {$opens > 0} {
     lappend faults "wiring: $opens opens or dead ends"
 }
 
-# Router markers
+# Router markers, from the ECO's own route where it routed again
 set markers 0
-if {[file exists $build/drt/drc.rpt]} {
-    set in [open $build/drt/drc.rpt]
+set marker_report $build/drt/drc.rpt
+if {[file exists $build/eco/drc.rpt]} {
+    set marker_report $build/eco/drc.rpt
+}
+if {[file exists $marker_report]} {
+    set in [open $marker_report]
     foreach line [split [read $in] \n] {
         if {[string match "violation type:*" $line]} {
             incr markers
