@@ -132,7 +132,7 @@ $(BUILD)/mipg/handoff.hash: $(BUILD)/mipg/final.done
 # STA-0473) fail the check, as do the faults that flow/check.tcl lists.
 define ci_check
 .PHONY: ci-check-$(1)
-ci-check-$(1): $(BUILD)/$(1)/drt.done
+ci-check-$(1): $(BUILD)/$(1)/eco.done
 	CORNERS="ss ff" ENC_VIEWS=$(ROUTED_VIEWS_$(1)) LEVEL=$(1) BUILD=$(BUILD)/$(1) $(PNR) flow/check.tcl \
 	    > $(BUILD)/$(1)/logs/ci.log 2>&1
 	@cat $(BUILD)/$(1)/drt/ci.rpt
