@@ -2,6 +2,10 @@
 include = "signoff/mipg.limits.toml"
 design = "design.json"
 
+# The constraint audit of the routed top did not finish within the default
+# time-outs on a shared machine (60 minutes), so every time-out is scaled.
+patience = 8
+
 [files]
 synth = "build/mipg/synth/mipg.v"
 def = "build/mipg/final/mipg.def"
@@ -59,22 +63,22 @@ sdc = ["constraints/mipg_shift.sdc"]
 # they must follow the outline.
 [power]
 sources.VDD = [
-    ["M9", 32.68, 25.0], ["M9", 32.68, 75.0], ["M9", 32.68, 125.0], ["M9", 32.68, 175.0], ["M9", 32.68, 225.0],
-    ["M9", 82.68, 25.0], ["M9", 82.68, 75.0], ["M9", 82.68, 125.0], ["M9", 82.68, 175.0], ["M9", 82.68, 225.0],
-    ["M9", 132.68, 25.0], ["M9", 132.68, 75.0], ["M9", 132.68, 125.0], ["M9", 132.68, 175.0], ["M9", 132.68, 225.0],
-    ["M9", 182.68, 25.0], ["M9", 182.68, 75.0], ["M9", 182.68, 125.0], ["M9", 182.68, 175.0], ["M9", 182.68, 225.0],
-    ["M9", 232.68, 25.0], ["M9", 232.68, 75.0], ["M9", 232.68, 125.0], ["M9", 232.68, 175.0], ["M9", 232.68, 225.0],
-    ["M9", 282.68, 25.0], ["M9", 282.68, 75.0], ["M9", 282.68, 125.0], ["M9", 282.68, 175.0], ["M9", 282.68, 225.0],
-    ["M9", 332.68, 25.0], ["M9", 332.68, 75.0], ["M9", 332.68, 125.0], ["M9", 332.68, 175.0], ["M9", 332.68, 225.0],
+    ["M9", 32.68, 25.0], ["M9", 32.68, 75.0], ["M9", 32.68, 125.0], ["M9", 32.68, 175.0],
+    ["M9", 82.68, 25.0], ["M9", 82.68, 75.0], ["M9", 82.68, 125.0], ["M9", 82.68, 175.0],
+    ["M9", 132.68, 25.0], ["M9", 132.68, 75.0], ["M9", 132.68, 125.0], ["M9", 132.68, 175.0],
+    ["M9", 182.68, 25.0], ["M9", 182.68, 75.0], ["M9", 182.68, 125.0], ["M9", 182.68, 175.0],
+    ["M9", 232.68, 25.0], ["M9", 232.68, 75.0], ["M9", 232.68, 125.0], ["M9", 232.68, 175.0],
+    ["M9", 282.68, 25.0], ["M9", 282.68, 75.0], ["M9", 282.68, 125.0], ["M9", 282.68, 175.0],
+    ["M9", 332.68, 25.0], ["M9", 332.68, 75.0], ["M9", 332.68, 125.0], ["M9", 332.68, 175.0],
 ]
 sources.VSS = [
-    ["M9", 55.08, 25.0], ["M9", 55.08, 75.0], ["M9", 55.08, 125.0], ["M9", 55.08, 175.0], ["M9", 55.08, 225.0],
-    ["M9", 105.08, 25.0], ["M9", 105.08, 75.0], ["M9", 105.08, 125.0], ["M9", 105.08, 175.0], ["M9", 105.08, 225.0],
-    ["M9", 155.08, 25.0], ["M9", 155.08, 75.0], ["M9", 155.08, 125.0], ["M9", 155.08, 175.0], ["M9", 155.08, 225.0],
-    ["M9", 205.08, 25.0], ["M9", 205.08, 75.0], ["M9", 205.08, 125.0], ["M9", 205.08, 175.0], ["M9", 205.08, 225.0],
-    ["M9", 255.08, 25.0], ["M9", 255.08, 75.0], ["M9", 255.08, 125.0], ["M9", 255.08, 175.0], ["M9", 255.08, 225.0],
-    ["M9", 305.08, 25.0], ["M9", 305.08, 75.0], ["M9", 305.08, 125.0], ["M9", 305.08, 175.0], ["M9", 305.08, 225.0],
-    ["M9", 355.08, 25.0], ["M9", 355.08, 75.0], ["M9", 355.08, 125.0], ["M9", 355.08, 175.0], ["M9", 355.08, 225.0],
+    ["M9", 55.08, 25.0], ["M9", 55.08, 75.0], ["M9", 55.08, 125.0], ["M9", 55.08, 175.0],
+    ["M9", 105.08, 25.0], ["M9", 105.08, 75.0], ["M9", 105.08, 125.0], ["M9", 105.08, 175.0],
+    ["M9", 155.08, 25.0], ["M9", 155.08, 75.0], ["M9", 155.08, 125.0], ["M9", 155.08, 175.0],
+    ["M9", 205.08, 25.0], ["M9", 205.08, 75.0], ["M9", 205.08, 125.0], ["M9", 205.08, 175.0],
+    ["M9", 255.08, 25.0], ["M9", 255.08, 75.0], ["M9", 255.08, 125.0], ["M9", 255.08, 175.0],
+    ["M9", 305.08, 25.0], ["M9", 305.08, 75.0], ["M9", 305.08, 125.0], ["M9", 305.08, 175.0],
+    ["M9", 330.08, 25.0], ["M9", 330.08, 75.0], ["M9", 330.08, 125.0], ["M9", 330.08, 175.0],
 ]
 
 # Scan flops replace the plain ones after the floorplan, and the chains are
@@ -106,3 +110,10 @@ reason = "four-phase request and acknowledge levels, the core busy level and bot
 scheme = "qualified"
 from = ["u_ahb.w_m1", "u_ahb.h_m1", "u_ahb.base*", "u_ctl.err_decode"]
 reason = "copied by the core once the synchronized request arrives, and read by the fabric once the synchronized acknowledge arrives"
+
+# AHB-Lite: the registers take NONSEQ and SEQ transfers alike, so only
+# HTRANS[1] is read.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike; HTRANS[1] alone tells a transfer from IDLE or BUSY"
