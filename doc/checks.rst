@@ -208,32 +208,38 @@ top, first scan flop's ``SE`` tied low     chain 5, 6,491 unknown bits of
 A tied ``SE`` leaves the netlist whole for the trace, so only the shift can
 find it.
 
-We ran both targets on the routed encoder and, because the top was not yet
-routed, on a netlist written from the top's clock tree database. Both
-levels passed:
+We ran both targets on the routed netlists of run top-19 (the encoder of
+enc-12 under both instances). Both levels passed:
 
-========= ========= ======== ======== =====
-Level     Chains    Length   Inverted Clock
-========= ========= ======== ======== =====
-mipg_enc  0 and 1   3,214    no       clk
-mipg      0         8,153    yes      clk
-mipg      1 to 13   1,727    yes      clk
-mipg      14        8,154    no       clk
-mipg      15        351      yes      hclk
-========= ========= ======== ======== =====
+========= ======== ============== ======== =====
+Level     Chain    Length         Inverted Clock
+========= ======== ============== ======== =====
+mipg_enc  0 and 1  3,214          no       clk
+mipg      0        3,713          yes      clk
+mipg      1        3,222          no       clk
+mipg      2        823            yes      clk
+mipg      3 to 11  2,585 to 2,586 4 and 9  clk
+mipg      12       4,319          yes      clk
+mipg      13       3,220          no       clk
+mipg      14       218            no       clk
+mipg      15       351            yes      hclk
+========= ======== ============== ======== =====
 
-Every one of the 39,109 flops is on a chain, no chain takes both clocks and
-none ends on a synchronizer's first stage. Chains 0 and 14 each carry both
-chains of one encoder instance, because the stitch takes a partition's
-chain as one link. They are almost five times as long as the other clk
-chains and set the shift time.
+Every flop is on a chain, no chain takes both clocks and none ends on a
+synchronizer's first stage. Chains 1 and 13 each carry one chain of an
+encoder instance, and chains 0 and 12 the other two with flops of the top
+around them. The stitch weighs a partition's chain by its length, so the
+longest chain holds 4,319 flops, where the first stitch, which took a
+partition's chain as one link, gave two chains of 8,153 and 8,154. Chains 2
+and 14 are short because the partition chains fall at the edges of their
+bands.
 
-========= ============ ========= ============ ============ ============
-Level     Shift cycles Trace     Trace memory Simulation   Sim. memory
-========= ============ ========= ============ ============ ============
-mipg_enc  3,278        7 s       0.2 GB       2 to 3 s     0.3 GB
-mipg      8,218        22 s      0.7 GB       19 to 22 s   0.6 to 0.8 GB
-========= ============ ========= ============ ============ ============
+========= ============ ============
+Level     Shift cycles Simulation
+========= ============ ============
+mipg_enc  3,278        2.2 s
+mipg      4,383        12.5 s
+========= ============ ============
 
 The whole ``scan-shift`` took about a minute on four cores, and the
 self-test between one and one and a half minutes.
@@ -241,35 +247,38 @@ self-test between one and one and a half minutes.
 Results
 -------
 
-The figures below were taken on the placed databases of the LANES = 4
-layout. Power rests on estimated parasitics and on the SRAMs' typical-only
-models, so every power figure is an estimate.
+The figures below were taken on run top-19 (RTL of commit c82f9d6) and
+its encoder, enc-12: utilization on the placed databases, the rest on the
+routed ones, power with each level's SPEF (run power-2). The SRAMs have
+typical-only models, so the power figures are estimates.
 
 ================================= ============ ================= ========
 Figure                            Value        Limit             Result
 ================================= ============ ================= ========
 ``xcheck_unknown_outputs``        0 of 687     0                 PASS
 ``gated_flops_pct``               99.8         at least 90       PASS
-``slvt_pct``                      16.4         at most 32        PASS
-``utilization_pct`` (placed)      66.6         60.5 to 63.5      FAIL
-``utilization_floorplan_pct``     61.1         60.5 to 63.5      PASS
+``slvt_pct``                      10.3         at most 32        PASS
+``utilization_pct`` (placed)      67.1         60.5 to 63.5      FAIL
 ``floorplan_faults``              0            0                 PASS
-``power_workload_mw``             75.72        .                 .
-``power_quarter_mw``              32.43        .                 .
-``power_idle_mw``                 13.63        .                 .
-``quarter_pct``                   42.8         at most 40        FAIL
-``idle_pct``                      18.0         at most 15        FAIL
+``power_workload_mw``             110.55       .                 .
+``power_quarter_mw``              65.31        .                 .
+``power_idle_mw``                 20.89        .                 .
+``quarter_pct``                   59.1         at most 40        FAIL
+``idle_pct``                      18.9         at most 15        FAIL
 ================================= ============ ================= ========
 
-SRAM power, which the limits leave out, came to 5.17 mW at full load,
-5.12 mW at quarter load and 1.81 mW at idle. Every pin of both levels took
-its activity from the SAIF. The gate-level runs of the whole top are fast
-enough to use as they are: the three plain runs took 5 to 20 s each, and
-the runs that record activity 53 to 220 s.
+SRAM power, which the limits leave out, came to 56.72 mW at full load,
+57.01 mW at quarter load and 1.81 mW at idle. Every pin of both levels took
+its activity from the SAIF.
 
-The placed design sits above the band because placement adds buffers that
-the sizing rule does not count: the cells grow from the floorplan's
-estimate to 31,409 um2 over all levels.
+Both power ratios are further off than on the placed estimate (power-1:
+42.8% and 18.0%), because the routed netlists have their clock trees. At
+the top, clock power is 28.5 mW at full load, 24.5 mW at quarter load and
+6.6 mW at idle, so the clock gates stay open for most of the time that the
+design waits for read data at quarter load.
+
+The placed design sits above the utilization band because placement adds
+buffers that the sizing rule does not count.
 
 Failure on bad inputs
 ---------------------
@@ -355,24 +364,31 @@ For development, ``FLAT_LEVEL=mipg_enc`` times the partition alone,
 parasitics estimated from the placement of an unrouted database. Such a run
 is marked as estimated and always fails.
 
-The top is not routed yet, so the check has not run on it. On the
-partition alone every run passed, in about 2.5 s and 0.36 GB each, and the
-slack at SS and FF equals the partition's own final report:
+On the routed top of run top-19 every run linked all 219,330 cells with
+no unannotated net and no unconstrained endpoint. FF met in both modes,
+and SS and TT missed by a picosecond or less at the top's ports:
 
-====== ====== ========== =========
-Corner Mode   Setup (ps) Hold (ps)
-====== ====== ========== =========
-SS     func   19.9       25.7
-SS     shift  5684.4     25.7
-TT     func   106.3      14.7
-TT     shift  5766.3     14.7
-FF     func   146.0      8.6
-FF     shift  5806.0     8.6
-====== ====== ========== =========
+====== ====== ========== ========= ==================================================
+Corner Mode   Setup (ps) Hold (ps) Worst path
+====== ====== ========== ========= ==================================================
+SS     func   -1.0       -0.0      setup ``u_pt.out_data[403]`` to ``pt_out_data[403]``,
+                                   hold ``mem_rd_rsp_valid`` into ``g_rsp_group[0]``
+SS     shift  +422.5     -0.0      hold as in func
+TT     func   +90.3      -0.5      hold ``mem_rd_req_ready`` to ``rd_req_valid``
+TT     shift  +502.1     -0.5      as in func
+FF     func   +140.3     +0.5
+FF     shift  +545.1     +0.5
+====== ====== ========== ========= ==================================================
 
-With the top's clock-tree database and estimated parasitics, a run of the
-whole hierarchy took 12 to 17 s and 1.5 GB, and the paths inside both
-instances had the same slack as in the partition alone.
+Paths inside the partitions had 9.2 ps of hold at FF and 21.9 ps of setup
+at SS, as in the partition alone. Paths through the partitions' pins had
+26.3 ps of setup and 22.7 ps of hold. The misses are port paths, and the
+top's own sign-off met them (``slack`` passed at every corner and mode).
+The difference is the reference of the port budgets. The constraints
+count them from the mean clock arrival over the registers that the
+timer sees, which flat are the top's and both partitions' registers, and
+in the top's own run the top's registers alone, with the partitions as
+macros. Each run took 12 to 17 s and about 1.6 GB.
 
 ``make flat-timing-selftest`` runs the check at SS in the functional mode,
 first on the good inputs (the top once it is routed, the partition alone
@@ -433,19 +449,23 @@ or a clock reaches no register. ``CLOCK_STAGE=cts`` reads the clock-tree
 database instead, with parasitics estimated from the placement, and always
 fails.
 
-================================ ============== ============== ==============
-Figure                           partition, SS  partition, FF  top (tree), SS
-================================ ============== ============== ==============
-``clk registers``                6428           6428           25902
-``clk insertion_mean_ps``        246.4          124.8          456.4
-``clk register_spread_ps``       13.6           8.7            41.3
-``clk macro_arrival_min_ps``     144.9          73.4           174.0
-``clk port_register_offset_ps``  6.3            4.9            20.4
-``hclk insertion_mean_ps``       .              .              210.7
-``hclk register_spread_ps``      .              .              10.7
-``sram_hold_buffers``            0              0              0
-================================ ============== ============== ==============
+================================ ============= ============= ======== ========
+Figure                           partition, SS partition, FF top, SS  top, FF
+================================ ============= ============= ======== ========
+``clk registers``                6428          6428          25931    25931
+``clk insertion_mean_ps``        243.5         123.1         435.3    230.5
+``clk register_spread_ps``       31.9          16.1          65.9     43.0
+``clk macro_arrival_min_ps``     153.9         77.4          166.6    90.5
+``clk port_register_offset_ps``  24.6          13.1          30.5     -17.5
+``hclk insertion_mean_ps``       .             .             149.6    76.9
+``hclk register_spread_ps``      .             .             7.3      4.1
+``sram_hold_buffers``            0             0             100      100
+================================ ============= ============= ======== ========
 
-The partition's figures come from its final layout. The top's come from
-its clock-tree database with estimated parasitics, so that run failed as
-it must. Each run took about 3 s at the partition and 7 s at the top.
+The figures come from the final layouts of run top-19 and its encoder
+(enc-12), with their SPEF. The port registers of the top lie within 30.5 ps
+of the mean arrival at SS, against sign-off's 34 ps (5% of the period), and
+100 hold buffers feed the top's SRAM inputs. The macro arrivals at the top
+include the partitions' clock pins, which the tree reaches about 270 ps
+ahead of the top's registers to allow for the partitions' own latency.
+Each run took about 3 s at the partition and 10 s at the top.

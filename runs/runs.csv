@@ -47,3 +47,21 @@ top-16,mipg,4,place,-31.6,-303.6,13.8,,,76244,,112217,top_clock_tree_route.rst
 top-16,mipg,4,cts,-81.7,-2256.0,1.4,,,76244,,112217,top_clock_tree_route.rst
 top-16,mipg,4,grt,-93.5,-28478.1,2.4,,,76244,,112217,top_clock_tree_route.rst
 enc-signoff-1,mipg_enc,,signoff,26.6,0.0,7.9,0,0,11547,4553,20671,enc_signoff.rst
+enc-11,mipg_enc,,place,17.2,0.0,10.8,,,11547,,20676,enc_second_signoff.rst
+enc-11,mipg_enc,,cts,25.4,0.0,10.0,,,11547,,20676,enc_second_signoff.rst
+enc-11,mipg_enc,,grt,16.3,0.0,10.0,,,11547,,20676,enc_second_signoff.rst
+enc-11,mipg_enc,,final,19.9,0.0,8.6,,0,11547,,20676,enc_second_signoff.rst
+enc-signoff-2,mipg_enc,,signoff,23.7,0.0,8.6,,0,11547,4469,20674,enc_second_signoff.rst
+enc-12,mipg_enc,,final,21.9,0.0,9.2,,0,11547,,20676,enc_second_signoff.rst
+top-17,mipg,4,place,19.8,0.0,12.5,,,76244,,112418,top_first_route.rst
+top-17,mipg,4,cts,2.0,0.0,10.0,,,76244,,112418,top_first_route.rst
+top-17,mipg,4,grt,-16.0,-123.3,10.0,,,76244,,112418,top_first_route.rst
+top-17,mipg,4,drt,,,,,8,76244,,112418,top_first_route.rst
+top-18,mipg,4,cts,0.2,0.0,10.0,,,76244,,112418,top_first_route.rst
+top-18,mipg,4,grt,8.6,0.0,5.3,,,76244,,112418,top_first_route.rst
+top-18,mipg,4,final,9.0,0.0,4.7,,8,76244,,112418,top_first_route.rst
+top-19,mipg,4,place,-134.4,-7527.5,15.8,,,76244,,112418,top_first_route.rst
+top-19,mipg,4,cts,-0.4,-0.4,9.7,,,76244,,112418,top_first_route.rst
+top-19,mipg,4,grt,-26.3,-236.8,10.0,,,76244,,112418,top_first_route.rst
+top-19,mipg,4,final,2.7,0.0,4.5,,0,76244,,112418,top_first_route.rst
+power-2,mipg,4,final (routed),,,,,,,,,top_first_route.rst
