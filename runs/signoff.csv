@@ -1,17 +1,46 @@
 name,figure,value
+mipg_enc,bench_checker_interval_1,261
+mipg_enc,bench_checker_interval_2,261
+mipg_enc,bench_checker_interval_3,261
+mipg_enc,bench_checker_interval_4,261
+mipg_enc,bench_checker_interval_5,261
+mipg_enc,bench_checker_interval_6,261
+mipg_enc,bench_checker_interval_7,261
+mipg_enc,bench_checker_tile_cycles,261
+mipg_enc,bench_half_detail_interval_1,261
+mipg_enc,bench_half_detail_interval_2,261
+mipg_enc,bench_half_detail_interval_3,261
+mipg_enc,bench_half_detail_interval_4,261
+mipg_enc,bench_half_detail_interval_5,261
+mipg_enc,bench_half_detail_interval_6,261
+mipg_enc,bench_half_detail_interval_7,261
+mipg_enc,bench_half_detail_tile_cycles,261
+mipg_enc,bench_idle_end_ns,3357
+mipg_enc,bench_idle_start_ns,637.1
 mipg_enc,bench_lanes,4
+mipg_enc,bench_quarter_end_ns,11624.6
+mipg_enc,bench_quarter_start_ns,169.6
+mipg_enc,bench_quarter_tile_cycles,1032.8
+mipg_enc,bench_regions_7711_interval_1,261
+mipg_enc,bench_regions_7711_interval_2,261
+mipg_enc,bench_regions_7711_interval_3,261
+mipg_enc,bench_regions_7711_interval_4,261
+mipg_enc,bench_regions_7711_interval_5,261
+mipg_enc,bench_regions_7711_interval_6,261
+mipg_enc,bench_regions_7711_interval_7,261
+mipg_enc,bench_regions_7711_tile_cycles,261
 mipg_enc,bench_tile_cycles,261
 mipg_enc,bench_workload_end_ns,3325.8
 mipg_enc,bench_workload_start_ns,233.3
-mipg_enc,cell_area_um2,4552.63
+mipg_enc,cell_area_um2,4447.95
 mipg_enc,core_area_um2,11547.4
 mipg_enc,die_area_um2,11781.8
 mipg_enc,excepted_endpoints,0
 mipg_enc,exceptions,2
-mipg_enc,hold_slack_ns,0.007934
+mipg_enc,hold_slack_ns,0.00869
 mipg_enc,period_ns,0.68
-mipg_enc,power_mw,26.0923
-mipg_enc,setup_slack_ns,0.026566
+mipg_enc,power_mw,25.5827
+mipg_enc,setup_slack_ns,0.027321
 mipg_enc,synth_cells,20674
 mipg_enc,timed_endpoints,29674
-mipg_enc,wire_length_um,189050
+mipg_enc,wire_length_um,187314

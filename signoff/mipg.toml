@@ -6,10 +6,14 @@ design = "design.json"
 # time-outs on a shared machine (60 minutes), so every time-out is scaled.
 patience = 8
 
+# The build folder, which -D build=FOLDER points at a trial build
+[vars]
+build = "build"
+
 [files]
-synth = "build/mipg/synth/mipg.v"
-def = "build/mipg/final/mipg.def"
-gds = "build/mipg/final/mipg.gds"
+synth = "$build/mipg/synth/mipg.v"
+def = "$build/mipg/final/mipg.def"
+gds = "$build/mipg/final/mipg.gds"
 
 # Drivers and loads at every port, and the functional ports' budgets in
 # shift, where the specification sets none
@@ -45,9 +49,9 @@ model = ["tb/models/fakeram7_256x32.v"]
 # of the routed block
 [[macro]]
 name = "mipg_enc"
-lef = "build/mipg_enc/abstract/mipg_enc.lef"
-gds = "build/mipg_enc/final/mipg_enc.gds"
-lib = { slow = "build/mipg_enc/abstract/mipg_enc_ss.lib", typical = "build/mipg_enc/abstract/mipg_enc_tt.lib", fast = "build/mipg_enc/abstract/mipg_enc_ff.lib" }
+lef = "$build/mipg_enc/abstract/mipg_enc.lef"
+gds = "$build/mipg_enc/final/mipg_enc.gds"
+lib = { slow = "$build/mipg_enc/abstract/mipg_enc_ss.lib", typical = "$build/mipg_enc/abstract/mipg_enc_tt.lib", fast = "$build/mipg_enc/abstract/mipg_enc_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -2,10 +2,14 @@
 include = "signoff/mipg_enc.limits.toml"
 design = "designs/mipg_enc.json"
 
+# The build folder, which -D build=FOLDER points at a trial build
+[vars]
+build = "build"
+
 [files]
-synth = "build/mipg_enc/synth/mipg_enc.v"
-def = "build/mipg_enc/final/mipg_enc.def"
-gds = "build/mipg_enc/final/mipg_enc.gds"
+synth = "$build/mipg_enc/synth/mipg_enc.v"
+def = "$build/mipg_enc/final/mipg_enc.def"
+gds = "$build/mipg_enc/final/mipg_enc.gds"
 
 # Port budgets: both sides of the boundary are registered, so the top and
 # the block each take half of the cycle.
