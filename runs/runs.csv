@@ -64,4 +64,6 @@ top-19,mipg,4,place,-134.4,-7527.5,15.8,,,76244,,112418,top_first_route.rst
 top-19,mipg,4,cts,-0.4,-0.4,9.7,,,76244,,112418,top_first_route.rst
 top-19,mipg,4,grt,-26.3,-236.8,10.0,,,76244,,112418,top_first_route.rst
 top-19,mipg,4,final,2.7,0.0,4.5,,0,76244,,112418,top_first_route.rst
-power-2,mipg,4,final (routed),,,,,,,,,top_first_route.rst
+power-2,mipg,4,final (routed),,,,,,,,,power_units.rst
+enc-signoff-3,mipg_enc,,signoff,27.3,0.0,8.7,,0,11547,4448,20674,enc_second_signoff.rst
+top-signoff-1,mipg,4,signoff (parts),6.9,0.0,6.2,,,76244,24308,112406,top_first_route.rst
