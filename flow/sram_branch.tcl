@@ -116,6 +116,16 @@ proc mean_arrival {pins property} {
     expr {$sum / max(1, [llength $pins])}
 }
 
+# A copied gate is named as the tree builder names its own copies, so that
+# sign-off's equivalence check pairs it with the gate it copies (named
+# sram_clock_gate_N, the copies were left without a partner).
+proc clone_name {name} {
+    set block [ord::get_db_block]
+    set stem [regsub -all {[^A-Za-z0-9]} $name _]
+    for {set copy 1} {[$block findInst clone_${copy}_$stem] ne "NULL"} {incr copy} {}
+    return clone_${copy}_$stem
+}
+
 set sram_branches {}
 set made 0
 foreach entry $sram_clocks {
@@ -135,7 +145,8 @@ foreach entry $sram_clocks {
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
         set gate [$driver getInst]
         set nets [tree_nets [tree_top [[$gate findITerm CLK] getNet]]]
-        set cell [odb::dbInst_create $block [$gate getMaster] sram_clock_gate_[incr made]]
+        set cell [odb::dbInst_create $block [$gate getMaster] [clone_name [$gate getName]]]
+        incr made
         foreach term {ENA SE} {
             [$cell findITerm $term] connect [[$gate findITerm $term] getNet]
         }

@@ -50,7 +50,7 @@ proc unit_of {name} {
     foreach {pattern unit} {
         {^clkbuf_}             "clock tree buffers"
         {^clkload}             "clock tree loads"
-        {^sram_clock_gate}     "SRAM clock gates"
+        {^clone_[0-9]+_u_icg_|^sram_clock_gate}     "SRAM clock gates"
         {^sram_clock_delay}    "SRAM clock delays"
         {^clkgate_enable}      "gate enable buffers"
         {^hold}                "hold buffers"
