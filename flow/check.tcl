@@ -131,7 +131,7 @@ if {$markers > 0} {
 }
 
 # Slack on extracted wires, at each corner; a miss fails unless
-# signoff/pending lists the level's slack check
+# signoff/pending lists it under flow_slack_LEVEL
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set pending ""
 if {[file exists signoff/pending]} {
@@ -147,7 +147,7 @@ close $in
 regexp {worst slack max (\S+)} $text -> setup
 regexp {worst slack min (\S+)} $text -> hold
 foreach {kind slack} [list setup $setup hold $hold] {
-    if {$slack < 0 && ![regexp -line "^${level}:slack" $pending]} {
+    if {$slack < 0 && ![regexp -line "^flow_slack_${level} " $pending]} {
         lappend faults [format "slack: %s %.1f ps, not listed in signoff/pending" $kind $slack]
     }
 }
