@@ -159,10 +159,17 @@ Layer   Width (um)   Pitch (um) Use
 M1, M2  0.018        0.54       rails along the rows
 M5      0.12         5.4        straps, also over the SRAMs' M4 supply pins
 M6      0.288        5.4        straps
-M7      0.544        10.8       straps, the partition's supply pins
-M8      1.6          25         top only, across the partitions
-M9      1.6          25         top only, fed from the bumps
+M7      0.544        5.4        partition: straps and supply pins
+M7      0.544        10.8       top: straps between the signal tracks
+M8      2.0          8.0        top only, across the partitions
+M9      2.0          8.0        top only, fed from the bumps
 ======= ============ ========== ============================================
+
+In the partition the M5 straps are shifted so that one stands at the west
+edge of the channel between the staging SRAMs. With the straps 0.3 um into
+the core, the rows there ended 3 um from the nearest strap, and a clock
+buffer placed at that edge dropped 0.564% of the supply (enc-12). Shifted,
+the partition dropped 0.40% on VDD and 0.37% on VSS (enc-13).
 
 The vias between M6 and M7 are set 78 nm apart and those between M8 and M9
 114 nm apart, because the default arrays break the via spacing rule. The
@@ -170,11 +177,16 @@ kit gives M8 and M9 no resistance, so the flow gives them the values of the
 extraction rules (8.4e-3 and 8.9e-3 in the units of the kit's RC script).
 
 The static drop is shared between the levels, 2.5% of the supply at the top
-and 0.5% inside the partition, because the two add up. The top is fed at
-points on the M9 straps under bumps at a pitch of 50 um for each rail, the
-VSS bumps shifted by half a pitch, which is what the drop analysis takes as
-its sources. The partition is fed through its M7 pins, under the top's M8
-straps.
+and 0.5% inside the partition, because the two add up. The top is fed from
+bumps at a pitch of 50 um for each rail, the VSS bumps shifted by half a
+pitch. Each bump is a pad of 16 um on M9 and feeds the straps of its net
+that run under it, which the drop analysis takes as points 4 um apart
+along each of those straps. The partition is fed through its M7 pins,
+under the top's M8 straps. With M8 and M9 straps of 1.6 um every 25 um and
+one feed point a bump, the top dropped 6.1% on VDD and 6.6% on VSS
+(top-19), nearly all of it in the global straps and at the feed points,
+so the straps are now 2.0 um (the widest that the kit allows on M8 and M9)
+every 8 um. The top then dropped 1.41% on VDD and 1.43% on VSS (top-22).
 
 Clock tree
 ----------

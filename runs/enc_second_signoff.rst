@@ -49,3 +49,26 @@ enc-11     +23.7      +8.6      0.44%          0.44%
 The slack figures are sign-off's (SS setup, FF hold). enc-12 is the same
 block stitched again with the chain lengths that the top's stitch reads,
 and ended its own flow at +21.9 ps of setup and +9.2 ps of hold.
+
+enc-12 and enc-13: the drop again, and its cause
+------------------------------------------------
+
+The third whole run (enc-signoff-3, on enc-12) passed every check but the
+drop, which was back at 0.564% on VDD (3.95 mV at ``clkbuf_leaf_34``,
+36.34/72.09 um). Only that buffer's neighbours were over the limit, and the
+next worst node in the block dropped 0.35%. Both hot spots so far lay
+1.5 to 2.5 um inside the west edge of the channel between the staging
+SRAMs (x = 34.87 um). With the M5 straps 0.3 um into the core, the nearest
+strap stood at 38.64 um, so the rows in those first 3 um hung from one
+strap and the thin M1 and M2 rails carried a clock buffer's current to it.
+The M5 straps are now shifted so that one stands at 34.97 um. enc-13 then
+dropped 0.40% on VDD and 0.37% on VSS, and passed slack (+23.0 ps setup,
++8.5 ps hold), clocks, routing, DRC and LVS (enc-signoff-4, those checks
+alone). The top has not yet been built on enc-13.
+
+========== ========== ========= ========= =========
+Run        Setup (ps) Hold (ps) Drop VDD  Drop VSS
+========== ========== ========= ========= =========
+enc-12     +27.3      +8.7      0.564%    .
+enc-13     +23.0      +8.5      0.40%     0.37%
+========== ========== ========= ========= =========

@@ -67,3 +67,10 @@ top-19,mipg,4,final,2.7,0.0,4.5,,0,76244,,112418,top_first_route.rst
 power-2,mipg,4,final (routed),,,,,,,,,power_units.rst
 enc-signoff-3,mipg_enc,,signoff,27.3,0.0,8.7,,0,11547,4448,20674,enc_second_signoff.rst
 top-signoff-1,mipg,4,signoff (parts),6.9,0.0,6.2,,,76244,24308,112406,top_first_route.rst
+enc-13,mipg_enc,,final,17.5,0.0,8.9,,0,11547,,20676,enc_second_signoff.rst
+enc-signoff-4,mipg_enc,,signoff (parts),23.0,0.0,8.5,,0,11547,,20676,enc_second_signoff.rst
+top-22,mipg,4,place,2.6,0.0,17.2,,,76244,,112418,top_signoff.rst
+top-22,mipg,4,cts,-32.2,-32.5,10.0,,,76244,,112418,top_signoff.rst
+top-22,mipg,4,grt,-9.7,-33.3,10.0,,,76244,,112418,top_signoff.rst
+top-22,mipg,4,final,-7.4,-26.4,8.2,,0,76244,,112418,top_signoff.rst
+top-signoff-2,mipg,4,signoff (slack and ir),6.3,0.0,8.7,,,76244,,112418,top_signoff.rst

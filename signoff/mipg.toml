@@ -62,36 +62,133 @@ name = "shift"
 sdc = ["constraints/mipg_shift.sdc"]
 
 # Bumps at a 50 um pitch for each rail, the VSS bumps shifted by half a
-# pitch, each taken as a point on the M9 strap of its net nearest to it.
+# pitch. Each bump is a pad of 16 um on M9 and feeds the straps of its net
+# under it, taken as points 4 um apart along each strap.
 # The grid step writes these points (build/mipg/pdn/sources.toml) and
 # they must follow the outline.
 [power]
 sources.VDD = [
-    ["M9", 32.68, 25.0], ["M9", 32.68, 75.0], ["M9", 32.68, 125.0], ["M9", 32.68, 175.0],
-    ["M9", 82.68, 25.0], ["M9", 82.68, 75.0], ["M9", 82.68, 125.0], ["M9", 82.68, 175.0],
-    ["M9", 132.68, 25.0], ["M9", 132.68, 75.0], ["M9", 132.68, 125.0], ["M9", 132.68, 175.0],
-    ["M9", 182.68, 25.0], ["M9", 182.68, 75.0], ["M9", 182.68, 125.0], ["M9", 182.68, 175.0],
-    ["M9", 232.68, 25.0], ["M9", 232.68, 75.0], ["M9", 232.68, 125.0], ["M9", 232.68, 175.0],
-    ["M9", 282.68, 25.0], ["M9", 282.68, 75.0], ["M9", 282.68, 125.0], ["M9", 282.68, 175.0],
-    ["M9", 332.68, 25.0], ["M9", 332.68, 75.0], ["M9", 332.68, 125.0], ["M9", 332.68, 175.0],
+    ["M9", 24.08, 19.0], ["M9", 24.08, 23.0], ["M9", 24.08, 27.0], ["M9", 24.08, 31.0],
+    ["M9", 32.08, 19.0], ["M9", 32.08, 23.0], ["M9", 32.08, 27.0], ["M9", 32.08, 31.0],
+    ["M9", 24.08, 69.0], ["M9", 24.08, 73.0], ["M9", 24.08, 77.0], ["M9", 24.08, 81.0],
+    ["M9", 32.08, 69.0], ["M9", 32.08, 73.0], ["M9", 32.08, 77.0], ["M9", 32.08, 81.0],
+    ["M9", 24.08, 119.0], ["M9", 24.08, 123.0], ["M9", 24.08, 127.0], ["M9", 24.08, 131.0],
+    ["M9", 32.08, 119.0], ["M9", 32.08, 123.0], ["M9", 32.08, 127.0], ["M9", 32.08, 131.0],
+    ["M9", 24.08, 169.0], ["M9", 24.08, 173.0], ["M9", 24.08, 177.0], ["M9", 24.08, 181.0],
+    ["M9", 32.08, 169.0], ["M9", 32.08, 173.0], ["M9", 32.08, 177.0], ["M9", 32.08, 181.0],
+    ["M9", 72.08, 19.0], ["M9", 72.08, 23.0], ["M9", 72.08, 27.0], ["M9", 72.08, 31.0],
+    ["M9", 80.08, 19.0], ["M9", 80.08, 23.0], ["M9", 80.08, 27.0], ["M9", 80.08, 31.0],
+    ["M9", 72.08, 69.0], ["M9", 72.08, 73.0], ["M9", 72.08, 77.0], ["M9", 72.08, 81.0],
+    ["M9", 80.08, 69.0], ["M9", 80.08, 73.0], ["M9", 80.08, 77.0], ["M9", 80.08, 81.0],
+    ["M9", 72.08, 119.0], ["M9", 72.08, 123.0], ["M9", 72.08, 127.0], ["M9", 72.08, 131.0],
+    ["M9", 80.08, 119.0], ["M9", 80.08, 123.0], ["M9", 80.08, 127.0], ["M9", 80.08, 131.0],
+    ["M9", 72.08, 169.0], ["M9", 72.08, 173.0], ["M9", 72.08, 177.0], ["M9", 72.08, 181.0],
+    ["M9", 80.08, 169.0], ["M9", 80.08, 173.0], ["M9", 80.08, 177.0], ["M9", 80.08, 181.0],
+    ["M9", 120.08, 19.0], ["M9", 120.08, 23.0], ["M9", 120.08, 27.0], ["M9", 120.08, 31.0],
+    ["M9", 128.08, 19.0], ["M9", 128.08, 23.0], ["M9", 128.08, 27.0], ["M9", 128.08, 31.0],
+    ["M9", 120.08, 69.0], ["M9", 120.08, 73.0], ["M9", 120.08, 77.0], ["M9", 120.08, 81.0],
+    ["M9", 128.08, 69.0], ["M9", 128.08, 73.0], ["M9", 128.08, 77.0], ["M9", 128.08, 81.0],
+    ["M9", 120.08, 119.0], ["M9", 120.08, 123.0], ["M9", 120.08, 127.0], ["M9", 120.08, 131.0],
+    ["M9", 128.08, 119.0], ["M9", 128.08, 123.0], ["M9", 128.08, 127.0], ["M9", 128.08, 131.0],
+    ["M9", 120.08, 169.0], ["M9", 120.08, 173.0], ["M9", 120.08, 177.0], ["M9", 120.08, 181.0],
+    ["M9", 128.08, 169.0], ["M9", 128.08, 173.0], ["M9", 128.08, 177.0], ["M9", 128.08, 181.0],
+    ["M9", 168.08, 19.0], ["M9", 168.08, 23.0], ["M9", 168.08, 27.0], ["M9", 168.08, 31.0],
+    ["M9", 176.08, 19.0], ["M9", 176.08, 23.0], ["M9", 176.08, 27.0], ["M9", 176.08, 31.0],
+    ["M9", 168.08, 69.0], ["M9", 168.08, 73.0], ["M9", 168.08, 77.0], ["M9", 168.08, 81.0],
+    ["M9", 176.08, 69.0], ["M9", 176.08, 73.0], ["M9", 176.08, 77.0], ["M9", 176.08, 81.0],
+    ["M9", 168.08, 119.0], ["M9", 168.08, 123.0], ["M9", 168.08, 127.0], ["M9", 168.08, 131.0],
+    ["M9", 176.08, 119.0], ["M9", 176.08, 123.0], ["M9", 176.08, 127.0], ["M9", 176.08, 131.0],
+    ["M9", 168.08, 169.0], ["M9", 168.08, 173.0], ["M9", 168.08, 177.0], ["M9", 168.08, 181.0],
+    ["M9", 176.08, 169.0], ["M9", 176.08, 173.0], ["M9", 176.08, 177.0], ["M9", 176.08, 181.0],
+    ["M9", 224.08, 19.0], ["M9", 224.08, 23.0], ["M9", 224.08, 27.0], ["M9", 224.08, 31.0],
+    ["M9", 232.08, 19.0], ["M9", 232.08, 23.0], ["M9", 232.08, 27.0], ["M9", 232.08, 31.0],
+    ["M9", 224.08, 69.0], ["M9", 224.08, 73.0], ["M9", 224.08, 77.0], ["M9", 224.08, 81.0],
+    ["M9", 232.08, 69.0], ["M9", 232.08, 73.0], ["M9", 232.08, 77.0], ["M9", 232.08, 81.0],
+    ["M9", 224.08, 119.0], ["M9", 224.08, 123.0], ["M9", 224.08, 127.0], ["M9", 224.08, 131.0],
+    ["M9", 232.08, 119.0], ["M9", 232.08, 123.0], ["M9", 232.08, 127.0], ["M9", 232.08, 131.0],
+    ["M9", 224.08, 169.0], ["M9", 224.08, 173.0], ["M9", 224.08, 177.0], ["M9", 224.08, 181.0],
+    ["M9", 232.08, 169.0], ["M9", 232.08, 173.0], ["M9", 232.08, 177.0], ["M9", 232.08, 181.0],
+    ["M9", 272.08, 19.0], ["M9", 272.08, 23.0], ["M9", 272.08, 27.0], ["M9", 272.08, 31.0],
+    ["M9", 280.08, 19.0], ["M9", 280.08, 23.0], ["M9", 280.08, 27.0], ["M9", 280.08, 31.0],
+    ["M9", 272.08, 69.0], ["M9", 272.08, 73.0], ["M9", 272.08, 77.0], ["M9", 272.08, 81.0],
+    ["M9", 280.08, 69.0], ["M9", 280.08, 73.0], ["M9", 280.08, 77.0], ["M9", 280.08, 81.0],
+    ["M9", 272.08, 119.0], ["M9", 272.08, 123.0], ["M9", 272.08, 127.0], ["M9", 272.08, 131.0],
+    ["M9", 280.08, 119.0], ["M9", 280.08, 123.0], ["M9", 280.08, 127.0], ["M9", 280.08, 131.0],
+    ["M9", 272.08, 169.0], ["M9", 272.08, 173.0], ["M9", 272.08, 177.0], ["M9", 272.08, 181.0],
+    ["M9", 280.08, 169.0], ["M9", 280.08, 173.0], ["M9", 280.08, 177.0], ["M9", 280.08, 181.0],
+    ["M9", 320.08, 19.0], ["M9", 320.08, 23.0], ["M9", 320.08, 27.0], ["M9", 320.08, 31.0],
+    ["M9", 328.08, 19.0], ["M9", 328.08, 23.0], ["M9", 328.08, 27.0], ["M9", 328.08, 31.0],
+    ["M9", 320.08, 69.0], ["M9", 320.08, 73.0], ["M9", 320.08, 77.0], ["M9", 320.08, 81.0],
+    ["M9", 328.08, 69.0], ["M9", 328.08, 73.0], ["M9", 328.08, 77.0], ["M9", 328.08, 81.0],
+    ["M9", 320.08, 119.0], ["M9", 320.08, 123.0], ["M9", 320.08, 127.0], ["M9", 320.08, 131.0],
+    ["M9", 328.08, 119.0], ["M9", 328.08, 123.0], ["M9", 328.08, 127.0], ["M9", 328.08, 131.0],
+    ["M9", 320.08, 169.0], ["M9", 320.08, 173.0], ["M9", 320.08, 177.0], ["M9", 320.08, 181.0],
+    ["M9", 328.08, 169.0], ["M9", 328.08, 173.0], ["M9", 328.08, 177.0], ["M9", 328.08, 181.0],
 ]
 sources.VSS = [
-    ["M9", 55.08, 25.0], ["M9", 55.08, 75.0], ["M9", 55.08, 125.0], ["M9", 55.08, 175.0],
-    ["M9", 105.08, 25.0], ["M9", 105.08, 75.0], ["M9", 105.08, 125.0], ["M9", 105.08, 175.0],
-    ["M9", 155.08, 25.0], ["M9", 155.08, 75.0], ["M9", 155.08, 125.0], ["M9", 155.08, 175.0],
-    ["M9", 205.08, 25.0], ["M9", 205.08, 75.0], ["M9", 205.08, 125.0], ["M9", 205.08, 175.0],
-    ["M9", 255.08, 25.0], ["M9", 255.08, 75.0], ["M9", 255.08, 125.0], ["M9", 255.08, 175.0],
-    ["M9", 305.08, 25.0], ["M9", 305.08, 75.0], ["M9", 305.08, 125.0], ["M9", 305.08, 175.0],
-    ["M9", 330.08, 25.0], ["M9", 330.08, 75.0], ["M9", 330.08, 125.0], ["M9", 330.08, 175.0],
+    ["M9", 45.08, 19.0], ["M9", 45.08, 23.0], ["M9", 45.08, 27.0], ["M9", 45.08, 31.0],
+    ["M9", 53.08, 19.0], ["M9", 53.08, 23.0], ["M9", 53.08, 27.0], ["M9", 53.08, 31.0],
+    ["M9", 45.08, 69.0], ["M9", 45.08, 73.0], ["M9", 45.08, 77.0], ["M9", 45.08, 81.0],
+    ["M9", 53.08, 69.0], ["M9", 53.08, 73.0], ["M9", 53.08, 77.0], ["M9", 53.08, 81.0],
+    ["M9", 45.08, 119.0], ["M9", 45.08, 123.0], ["M9", 45.08, 127.0], ["M9", 45.08, 131.0],
+    ["M9", 53.08, 119.0], ["M9", 53.08, 123.0], ["M9", 53.08, 127.0], ["M9", 53.08, 131.0],
+    ["M9", 45.08, 169.0], ["M9", 45.08, 173.0], ["M9", 45.08, 177.0], ["M9", 45.08, 181.0],
+    ["M9", 53.08, 169.0], ["M9", 53.08, 173.0], ["M9", 53.08, 177.0], ["M9", 53.08, 181.0],
+    ["M9", 93.08, 19.0], ["M9", 93.08, 23.0], ["M9", 93.08, 27.0], ["M9", 93.08, 31.0],
+    ["M9", 101.08, 19.0], ["M9", 101.08, 23.0], ["M9", 101.08, 27.0], ["M9", 101.08, 31.0],
+    ["M9", 93.08, 69.0], ["M9", 93.08, 73.0], ["M9", 93.08, 77.0], ["M9", 93.08, 81.0],
+    ["M9", 101.08, 69.0], ["M9", 101.08, 73.0], ["M9", 101.08, 77.0], ["M9", 101.08, 81.0],
+    ["M9", 93.08, 119.0], ["M9", 93.08, 123.0], ["M9", 93.08, 127.0], ["M9", 93.08, 131.0],
+    ["M9", 101.08, 119.0], ["M9", 101.08, 123.0], ["M9", 101.08, 127.0], ["M9", 101.08, 131.0],
+    ["M9", 93.08, 169.0], ["M9", 93.08, 173.0], ["M9", 93.08, 177.0], ["M9", 93.08, 181.0],
+    ["M9", 101.08, 169.0], ["M9", 101.08, 173.0], ["M9", 101.08, 177.0], ["M9", 101.08, 181.0],
+    ["M9", 149.08, 19.0], ["M9", 149.08, 23.0], ["M9", 149.08, 27.0], ["M9", 149.08, 31.0],
+    ["M9", 157.08, 19.0], ["M9", 157.08, 23.0], ["M9", 157.08, 27.0], ["M9", 157.08, 31.0],
+    ["M9", 149.08, 69.0], ["M9", 149.08, 73.0], ["M9", 149.08, 77.0], ["M9", 149.08, 81.0],
+    ["M9", 157.08, 69.0], ["M9", 157.08, 73.0], ["M9", 157.08, 77.0], ["M9", 157.08, 81.0],
+    ["M9", 149.08, 119.0], ["M9", 149.08, 123.0], ["M9", 149.08, 127.0], ["M9", 149.08, 131.0],
+    ["M9", 157.08, 119.0], ["M9", 157.08, 123.0], ["M9", 157.08, 127.0], ["M9", 157.08, 131.0],
+    ["M9", 149.08, 169.0], ["M9", 149.08, 173.0], ["M9", 149.08, 177.0], ["M9", 149.08, 181.0],
+    ["M9", 157.08, 169.0], ["M9", 157.08, 173.0], ["M9", 157.08, 177.0], ["M9", 157.08, 181.0],
+    ["M9", 197.08, 19.0], ["M9", 197.08, 23.0], ["M9", 197.08, 27.0], ["M9", 197.08, 31.0],
+    ["M9", 205.08, 19.0], ["M9", 205.08, 23.0], ["M9", 205.08, 27.0], ["M9", 205.08, 31.0],
+    ["M9", 197.08, 69.0], ["M9", 197.08, 73.0], ["M9", 197.08, 77.0], ["M9", 197.08, 81.0],
+    ["M9", 205.08, 69.0], ["M9", 205.08, 73.0], ["M9", 205.08, 77.0], ["M9", 205.08, 81.0],
+    ["M9", 197.08, 119.0], ["M9", 197.08, 123.0], ["M9", 197.08, 127.0], ["M9", 197.08, 131.0],
+    ["M9", 205.08, 119.0], ["M9", 205.08, 123.0], ["M9", 205.08, 127.0], ["M9", 205.08, 131.0],
+    ["M9", 197.08, 169.0], ["M9", 197.08, 173.0], ["M9", 197.08, 177.0], ["M9", 197.08, 181.0],
+    ["M9", 205.08, 169.0], ["M9", 205.08, 173.0], ["M9", 205.08, 177.0], ["M9", 205.08, 181.0],
+    ["M9", 245.08, 19.0], ["M9", 245.08, 23.0], ["M9", 245.08, 27.0], ["M9", 245.08, 31.0],
+    ["M9", 253.08, 19.0], ["M9", 253.08, 23.0], ["M9", 253.08, 27.0], ["M9", 253.08, 31.0],
+    ["M9", 245.08, 69.0], ["M9", 245.08, 73.0], ["M9", 245.08, 77.0], ["M9", 245.08, 81.0],
+    ["M9", 253.08, 69.0], ["M9", 253.08, 73.0], ["M9", 253.08, 77.0], ["M9", 253.08, 81.0],
+    ["M9", 245.08, 119.0], ["M9", 245.08, 123.0], ["M9", 245.08, 127.0], ["M9", 245.08, 131.0],
+    ["M9", 253.08, 119.0], ["M9", 253.08, 123.0], ["M9", 253.08, 127.0], ["M9", 253.08, 131.0],
+    ["M9", 245.08, 169.0], ["M9", 245.08, 173.0], ["M9", 245.08, 177.0], ["M9", 245.08, 181.0],
+    ["M9", 253.08, 169.0], ["M9", 253.08, 173.0], ["M9", 253.08, 177.0], ["M9", 253.08, 181.0],
+    ["M9", 293.08, 19.0], ["M9", 293.08, 23.0], ["M9", 293.08, 27.0], ["M9", 293.08, 31.0],
+    ["M9", 301.08, 19.0], ["M9", 301.08, 23.0], ["M9", 301.08, 27.0], ["M9", 301.08, 31.0],
+    ["M9", 293.08, 69.0], ["M9", 293.08, 73.0], ["M9", 293.08, 77.0], ["M9", 293.08, 81.0],
+    ["M9", 301.08, 69.0], ["M9", 301.08, 73.0], ["M9", 301.08, 77.0], ["M9", 301.08, 81.0],
+    ["M9", 293.08, 119.0], ["M9", 293.08, 123.0], ["M9", 293.08, 127.0], ["M9", 293.08, 131.0],
+    ["M9", 301.08, 119.0], ["M9", 301.08, 123.0], ["M9", 301.08, 127.0], ["M9", 301.08, 131.0],
+    ["M9", 293.08, 169.0], ["M9", 293.08, 173.0], ["M9", 293.08, 177.0], ["M9", 293.08, 181.0],
+    ["M9", 301.08, 169.0], ["M9", 301.08, 173.0], ["M9", 301.08, 177.0], ["M9", 301.08, 181.0],
+    ["M9", 349.08, 19.0], ["M9", 349.08, 23.0], ["M9", 349.08, 27.0], ["M9", 349.08, 31.0],
+    ["M9", 349.08, 69.0], ["M9", 349.08, 73.0], ["M9", 349.08, 77.0], ["M9", 349.08, 81.0],
+    ["M9", 349.08, 119.0], ["M9", 349.08, 123.0], ["M9", 349.08, 127.0], ["M9", 349.08, 131.0],
+    ["M9", 349.08, 169.0], ["M9", 349.08, 173.0], ["M9", 349.08, 177.0], ["M9", 349.08, 181.0],
 ]
 
 # Scan flops replace the plain ones after the floorplan, and the chains are
-# stitched after the first global placement.
+# stitched after the first global placement. The stitch also drives the
+# partitions' scan inputs, which the RTL ties low; with scan_en low the
+# partitions never read them, so they are held low for the comparison.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_enc_l1/scan_in*" = 0, "u_enc_l23/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement, through the partitions' scan inputs"
 
 # rst_n is asserted asynchronously and passes the core reset synchronizer.
 [[crossing]]
