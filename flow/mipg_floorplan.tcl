@@ -22,9 +22,9 @@ proc microns {value} {
 }
 
 # Outline
-# The core holds the top's cells with their scan twins, the partitions'
-# cells and every SRAM, at 62% utilization over both levels, in a 1.6:1
-# rectangle.
+# The core holds the top's cells with their scan twins and the buffers that
+# placement adds, the partitions' cells and every SRAM, at 62% utilization
+# over both levels, in a 1.6:1 rectangle.
 set cell_area 0.0
 set macro_area 0.0
 set partitions {}
@@ -47,8 +47,11 @@ foreach inst [$block getInsts] {
 set figures [open [file join [file dirname $build] mipg_enc floorplan area.txt]]
 set partition_figures [dict create {*}[read $figures]]
 close $figures
-set partition_content [expr {[dict get $partition_figures cell_area_um2] + [dict get $partition_figures macro_area_um2]}]
-set total [expr {$cell_area + $macro_area + [llength $partitions] * $partition_content}]
+set partition_cells [dict get $partition_figures cell_area_um2]
+set partition_macros [dict get $partition_figures macro_area_um2]
+set partition_content [expr {$partition_cells + $partition_macros}]
+set placed_cells [expr {($cell_area + [llength $partitions] * $partition_cells) * $PLACEMENT_GROWTH}]
+set total [expr {$placed_cells + $macro_area + [llength $partitions] * $partition_macros}]
 set core_area [expr {$total * 100.0 / $CORE_UTILIZATION}]
 set core_height [expr {ceil(sqrt($core_area / $CORE_ASPECT) / 2.16) * 2.16}]
 set core_width [expr {ceil($core_height * $CORE_ASPECT / 0.432) * 0.432}]
