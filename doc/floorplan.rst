@@ -17,31 +17,38 @@ Sizing
 
 Both levels are sized by one rule. The core holds the standard cells,
 counted with the scan flops that replace the plain ones after the
-floorplan, and the SRAMs, at 62% utilization over all levels::
+floorplan, and the SRAMs, at 62% utilization over all levels at the first
+placement::
 
-   core area = (cell area after scan + macro area) / 0.62
+   core area = (cell area after scan x placement growth + macro area) / 0.62
 
 The floorplan scripts measure the cell area on the synthesized netlist,
 taking each ``DFFHQNx<n>`` at the area of its ``SDFHx<n>`` twin, so the
-outline follows the netlist until it is frozen. The figures below are from
-the synthesis at LANES = 4, the value built.
+outline follows the netlist until it is frozen. Placement then adds port
+buffers, fanout buffers and timing repair. Over both levels that grew the
+cell area by 14.4% on the first outline (top-23) and by 12.4% on a larger
+one (top-25), so the top is sized with a growth of 1.124
+(``PLACEMENT_GROWTH``). The encoder's own outline is sized on its
+synthesized cells alone, because the rule holds over all levels. The
+figures below are from the synthesis at LANES = 4, the value built.
 
 ================================= =========== ===========
 Area (um2)                        mipg_enc    mipg
 ================================= =========== ===========
-cells after scan, own level       4,032       18,934
+cells after scan, own level       4,046       18,942
 SRAMs, own level                  3,112       13,151
-partitions' contents (2 x 7,145)  .           14,289
-sum                               7,145       46,374
-core at 62%                       11,523      74,797
-core as built                     11,547      76,244
+partitions' contents (2 x 7,159)  .           14,317
+cells after growth, all levels    .           30,387
+sum at the first placement        .           49,762
+core at 62%                       11,523      80,261
+core as built                     11,547      80,838
 ================================= =========== ===========
 
 The top's core is a 1.6:1 rectangle with its long edges north and south.
 Its height is rounded up to the 2.16 um step on which macros are placed
 (below), and the width follows as 1.6 times the height on a 0.432 um step:
-218.16 x 349.49 um. A margin of 1.08 um all round takes the pins, so the die
-is 220.32 x 351.65 um.
+224.64 x 359.86 um. A margin of 1.08 um all round takes the pins, so the die
+is 226.80 x 362.02 um (82,105 um2).
 
 The first estimate in the plan was 285 x 178 um, for about 80,000 cells in
 all. Synthesis gives 112,509 cells in the top and 20,461 in each encoder,
@@ -55,7 +62,7 @@ Encoder partition
 The encoder's height is set first, so that two of them fit side by side in
 the top's north band with room between them for the read port. At 97.2 um
 (360 rows) the width comes to 118.8 um, and the two blocks take 238 um of
-the top's 349.
+the top's 360.
 
 The two staging SRAMs stand upright at the west and east ends of the core,
 flush with its edge, with their pins turned to the logic between them (the
@@ -117,7 +124,7 @@ The pass-through registers are held to two columns of 10.8 um, level with
 the pins: stage 1 (``u_pt.stage_*``) a quarter of the width in from the
 west edge and stage 2 (``u_pt.out_*``) a quarter in from the east edge. The
 legs from the pins have half a cycle each and the leg between the stages a
-whole one, so the legs are about 87, 175 and 87 um long. Other cells may
+whole one, so the legs are about 90, 180 and 90 um long. Other cells may
 share the columns. The columns first stood at the nearest edges of logic to
 a third of the width, which made the pin legs 135 um long and the middle
 one 81 um, and the pin legs missed setup by up to 16 ps at global route.
@@ -241,5 +248,9 @@ one of the top's clk chains as a single link. The chains are stitched by
 location after the first global placement. A clock domain is
 cut into as many vertical bands as it has chains, and each chain runs north
 through the west half of its band and back south through the east half, so
-that both of its ends are near the scan ports on the south edge. No chain
-ends on the first stage of a synchronizer.
+that both of its ends are near the scan ports on the south edge. An
+encoder's chain goes where its chain turns, in the north band, and every
+band holds at least 16 of the top's flops besides. Without that rule a
+band held an encoder's chain alone, and both of its port wires crossed the
+die (201 ps of setup missed at functional speed at the clock tree step of
+top-25). No chain ends on the first stage of a synchronizer.

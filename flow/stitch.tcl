@@ -102,7 +102,11 @@ proc output_net {iterm name} {
 # Order: the domain is cut into as many vertical bands as it has chains,
 # each holding about the same count of flops. Each chain runs north through
 # the west half of its band and back south through the east half, so that
-# both ends lie near the south edge, where the scan ports are.
+# both ends lie near the south edge, where the scan ports are. A
+# partition's chain sits in the north band, so it goes where the chain
+# turns, and every band takes some flops of the top besides: a chain that
+# started or ended on a partition had its port wire cross the die (top-25).
+set min_flops 16
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set made 0
 set lengths {}
@@ -117,19 +121,33 @@ dict for {domain range} $SCAN_CHAINS {
     set bands {}
     set band {}
     set weight 0
+    set flops 0
     foreach link $links {
         lappend band $link
         incr weight [lindex $link 5]
-        if {$weight * $chains >= $total * ([llength $bands] + 1) && [llength $bands] < $chains - 1} {
+        if {[lindex $link 5] == 1} {
+            incr flops
+        }
+        if {$weight * $chains >= $total * ([llength $bands] + 1) && [llength $bands] < $chains - 1
+            && $flops >= $min_flops} {
             lappend bands $band
             set band {}
+            set flops 0
         }
     }
     lappend bands $band
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set band [lindex $bands $chain]
+        set band {}
+        set partitions {}
+        foreach link [lindex $bands $chain] {
+            if {[lindex $link 5] == 1} {
+                lappend band $link
+            } else {
+                lappend partitions $link
+            }
+        }
         set half [expr {[llength $band] / 2}]
-        set order [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
+        set order [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] $partitions \
             [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
 
         # A chain must not end on a synchronizer's first stage.
