@@ -4,6 +4,10 @@
 # design is repaired in place, the touched nets are routed again in an
 # incremental global route and a detailed route, and the step repeats its
 # reading. Otherwise the database passes through unchanged.
+#
+# A repair can come out worse once its nets are routed again (top-23: setup
+# from -4.7 to -7.4 ps with hold met). The repaired database is then dropped
+# and the routed one passes through unchanged.
 
 read_db $::env(BUILD)/drt/$::env(LEVEL).odb
 source flow/setup.tcl
@@ -30,13 +34,23 @@ set hold [worst min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 
 if {$setup < 0 || $hold < 0} {
+    # Slew, load and fanout are repaired only where a net breaks a limit. A
+    # repair of every long wire, with hold padding at every endpoint that
+    # met narrowly, took 542 buffers for one hold miss of 11 ps on top-26
+    # and cost 40 ps of setup. A hold margin just under zero repairs the
+    # failing endpoints alone.
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    puts "eco: $electrical slew, load and fanout violations"
     global_route -start_incremental
-    repair_design
+    if {$electrical > 0} {
+        repair_design
+    }
     if {$setup < 0} {
         repair_timing -setup -setup_margin 0
     }
     if {$hold < 0} {
-        repair_timing -hold -hold_margin 0
+        repair_timing -hold -hold_margin -0.01
     }
     detailed_placement
     global_route -end_incremental
@@ -44,7 +58,15 @@ if {$setup < 0 || $hold < 0} {
         -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
     check_placement
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
+    set setup_after [worst max]
+    set hold_after [worst min]
+    puts [format "eco: after, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+    if {min($setup_after, $hold_after) < min($setup, $hold)} {
+        puts "eco: the repair made the worst slack worse, so the routed database is kept"
+        file copy -force $build/drt/$level.odb $build/eco/$level.odb
+        catch {file rename -force $build/eco/drc.rpt $build/eco/drc_dropped.rpt}
+        exit
+    }
 }
 
 write_db $build/eco/$level.odb
