@@ -74,3 +74,9 @@ top-22,mipg,4,cts,-32.2,-32.5,10.0,,,76244,,112418,top_signoff.rst
 top-22,mipg,4,grt,-9.7,-33.3,10.0,,,76244,,112418,top_signoff.rst
 top-22,mipg,4,final,-7.4,-26.4,8.2,,0,76244,,112418,top_signoff.rst
 top-signoff-2,mipg,4,signoff (slack and ir),6.3,0.0,8.7,,,76244,,112418,top_signoff.rst
+top-25,mipg,4,place,8.0,0.0,12.4,,,82399,,112418,top_outline.rst
+top-25,mipg,4,cts,-202.8,-202.8,9.9,,,82399,,112418,top_outline.rst
+top-25,mipg,4,final,-101.2,,3.1,,0,82399,,112418,top_outline.rst
+top-26,mipg,4,place,24.5,0.0,9.1,,,80838,,112418,top_outline.rst
+top-26,mipg,4,cts,6.1,0.0,10.0,,,80838,,112418,top_outline.rst
+top-26,mipg,4,final,10.5,0.0,6.8,,0,80838,,112418,top_outline.rst

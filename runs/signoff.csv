@@ -32,15 +32,15 @@ mipg_enc,bench_regions_7711_tile_cycles,261
 mipg_enc,bench_tile_cycles,261
 mipg_enc,bench_workload_end_ns,3325.8
 mipg_enc,bench_workload_start_ns,233.3
-mipg_enc,cell_area_um2,4447.95
+mipg_enc,cell_area_um2,4450.84
 mipg_enc,core_area_um2,11547.4
 mipg_enc,die_area_um2,11781.8
 mipg_enc,excepted_endpoints,0
 mipg_enc,exceptions,2
-mipg_enc,hold_slack_ns,0.00869
+mipg_enc,hold_slack_ns,0.008484
 mipg_enc,period_ns,0.68
-mipg_enc,power_mw,25.5827
-mipg_enc,setup_slack_ns,0.027321
+mipg_enc,power_mw,25.6048
+mipg_enc,setup_slack_ns,0.022985
 mipg_enc,synth_cells,20674
 mipg_enc,timed_endpoints,29674
-mipg_enc,wire_length_um,187314
+mipg_enc,wire_length_um,187538
