@@ -36,8 +36,8 @@ enc_idle_l1, enc_idle_l23    1      from the encoders: nothing in assembly or qu
 omd_done                     1      from mipg_omd: every metadata sector of the job
                                     has been accepted by the arbiter
 dec_err                      1      pulse from any decoder: code or header fault
-unit clock enables           1      from mipg_ctl, registered: 1 while the job runs
-                                    or rst is high
+unit_wake                    1      registered: 1 while rst is high and from the
+                                    configuration copy to job_start
 ============================ ====== ===================================================
 
 Top to request unit
@@ -233,3 +233,62 @@ code_id, code_value, one set each) and offers metadata sectors to the
 port-1 arbiter (md_valid, md_ready, md_addr[34:0], md_data[255:0]). It
 counts the sectors it has sent against ``W_k * H_k`` for each level and
 raises omd_done when all are sent.
+
+Clock gates
+-----------
+
+The top has four unit gates on clk and a fifth for the memory-port data
+registers, and each encoder has its own gate inside the partition. Every
+gate enable is a register on the free clock with nothing between it and
+the gate. A unit's enable is set in the cycle after the unit could change
+state, or after a transfer towards it became due, and unit_wake sets the
+four unit enables in reset and around job_start. A unit that waits for
+data holds still, so its gate closes while it waits. The request unit is
+the exception, because its gate stays open for the whole walk.
+
+============= ======================= =========================================================
+Gate          Clocks                  Enable set after a cycle with
+============= ======================= =========================================================
+u_icg_rq      mipg_rq                 unit_wake or busy of the request unit
+u_icg_dec     every mipg_dec          unit_wake, busy or dq_push0/dq_push1 of a decoder, a
+                                      beat taken from the response skid buffer, a descriptor
+                                      offered to a decoder with room, or fl_clear
+u_icg_tfc     mipg_tbuf, mipg_flt,    unit_wake, busy of any of the three, or tb_due of a
+              mipg_csc                decoder
+u_icg_omd     mipg_omd                unit_wake, busy, or a code in either code skid buffer
+clk_en        mipg_enc (each)         the encoder not idle, or a word in the cascade's output
+                                      register or in the encoder's input skid buffer
+u_icg_port    data registers of the   core_busy or rst
+              memory-port skid
+              buffers and port
+              registers
+============= ======================= =========================================================
+
+The units report their activity:
+
+================= ===== ===========================================================
+Signal            Width Meaning
+================= ===== ===========================================================
+busy              1     from mipg_rq, mipg_dec, mipg_tbuf, mipg_flt, mipg_csc and
+                        mipg_omd: a register of the unit would change in this cycle
+                        without a new push or descriptor (mipg_rq: from job_start
+                        to the end of its walk, and while a descriptor is offered)
+tb_due[d]         1     from decoder d: tb_we or tb_done follows in the next cycle
+================= ===== ===========================================================
+
+A transfer with a ready must never land behind a closed gate. The
+request unit therefore sees bd_ready and tile_ready masked by the
+receiving gate's enable, the code skid buffers see code_ready masked by
+the enable of u_icg_omd, and the encoders' input skid buffers hand over a
+word only while a copy of the partition's own gate register is set. Such
+a transfer waits one cycle when its gate was closed. The decoders' pushes
+have no ready, which is why their gate opens for every beat that the
+request unit takes. The request unit stops counting dq_pop while its gate
+is closed after the walk, and job_start sets every credit back to a full
+queue.
+
+The memory ports carry traffic only while a job runs, and the data
+registers of their skid buffers and port registers load only on a
+transfer, so they sit behind u_icg_port (the data_clk of mipg_skid and
+mipg_arb). Every valid and ready of the ports stays on the free clock, so
+the ports keep their timing in reset.

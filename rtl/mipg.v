@@ -132,7 +132,7 @@ module mipg #(
   wire            omd_done;
   wire            ports_empty;
   wire [NDEC-1:0] dec_err;
-  wire            unit_en;
+  wire            unit_wake;
   wire            port_reset;
 
   mipg_ctl #(
@@ -160,42 +160,71 @@ module mipg #(
     .omd_done          (omd_done),
     .ports_empty       (ports_empty),
     .dec_err           (dec_err),
-    .unit_en           (unit_en),
+    .unit_wake         (unit_wake),
     .port_reset        (port_reset)
   );
 
   // Unit clock gates
+  // Each enable is a register on the free clock. It is set by unit_wake
+  // (reset and job start) and in the cycle after its unit could change
+  // state or a transfer towards it became due. Where a transfer has a
+  // ready, the ready is masked by the receiving gate's enable instead, so
+  // that no transfer lands behind a closed gate.
   wire gclk_rq;
   wire gclk_dec;
   wire gclk_tfc;
   wire gclk_omd;
+  reg  rq_clk_en;
+  reg  dec_clk_en;
+  reg  tfc_clk_en;
+  reg  omd_clk_en;
 
   mipg_icg u_icg_rq (
     .clk     (clk),
-    .en      (unit_en),
+    .en      (rq_clk_en),
     .scan_en (scan_en),
     .gclk    (gclk_rq)
   );
 
   mipg_icg u_icg_dec (
     .clk     (clk),
-    .en      (unit_en),
+    .en      (dec_clk_en),
     .scan_en (scan_en),
     .gclk    (gclk_dec)
   );
 
   mipg_icg u_icg_tfc (
     .clk     (clk),
-    .en      (unit_en),
+    .en      (tfc_clk_en),
     .scan_en (scan_en),
     .gclk    (gclk_tfc)
   );
 
   mipg_icg u_icg_omd (
     .clk     (clk),
-    .en      (unit_en),
+    .en      (omd_clk_en),
     .scan_en (scan_en),
     .gclk    (gclk_omd)
+  );
+
+  // Memory-port data registers
+  // The data halves of the port skid buffers and the port registers load
+  // only on a transfer, and the memory ports carry traffic only while the
+  // core is busy with a job. Their clock is therefore gated by core_busy.
+  // Every valid and ready stays on the free clock, so that the ports keep
+  // their timing in reset.
+  reg  port_clk_en;
+  wire gclk_port;
+
+  always @(posedge clk) begin
+    port_clk_en <= rst | core_busy;
+  end
+
+  mipg_icg u_icg_port (
+    .clk     (clk),
+    .en      (port_clk_en),
+    .scan_en (scan_en),
+    .gclk    (gclk_port)
   );
 
   // Read port: request skid buffer and port register
@@ -215,6 +244,7 @@ module mipg #(
     .WIDTH (72)
   ) u_rdq_skid (
     .clk       (clk),
+    .data_clk  (gclk_port),
     .rst       (port_reset),
     .in_valid  (rdq_valid),
     .in_ready  (rdq_ready),
@@ -232,7 +262,7 @@ module mipg #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_port) begin
     if (rd_req_free & rdq_skid_valid) begin
       rd_req_payload <= rdq_skid_data;
     end
@@ -261,6 +291,7 @@ module mipg #(
         .WIDTH (64)
       ) u_rsp_skid (
         .clk       (clk),
+        .data_clk  (gclk_port),
         .rst       (port_reset),
         .in_valid  (mem_rd_rsp_valid),
         .in_ready  (rsp_group_in_ready[rsp_group]),
@@ -291,6 +322,8 @@ module mipg #(
   wire [NDEC-1:0]   dq_push0;
   wire [NDEC-1:0]   dq_push1;
   wire [NDEC-1:0]   dq_pop;
+  wire              rq_rsp_ready;
+  wire              rq_busy;
 
   mipg_rq #(
     .LANES (LANES)
@@ -308,15 +341,15 @@ module mipg #(
     .rdq_addr1     (rdq_addr1),
     .rdq_mask      (rdq_mask),
     .rsp_valid     (rsp_valid),
-    .rsp_ready     (),
+    .rsp_ready     (rq_rsp_ready),
     .rsp_ready_copy (rsp_ready_copy),
     .rsp_in        (rsp_in),
     .tile_valid    (tile_valid),
-    .tile_ready    (tile_ready),
+    .tile_ready    (tile_ready & tfc_clk_en),
     .tile_x        (tile_x),
     .tile_y        (tile_y),
     .bd_valid      (bd_valid),
-    .bd_ready      (bd_ready),
+    .bd_ready      (bd_ready & {NDEC{dec_clk_en}}),
     .bd_code       (bd_code),
     .bd_bank       (bd_bank),
     .bd_rank       (bd_rank),
@@ -326,7 +359,8 @@ module mipg #(
     .dq_push0      (dq_push0),
     .dq_push1      (dq_push1),
     .dq_pop        (dq_pop),
-    .rq_walk_done  (rq_walk_done)
+    .rq_walk_done  (rq_walk_done),
+    .busy          (rq_busy)
   );
 
   // Decoders
@@ -337,6 +371,8 @@ module mipg #(
   wire [256*NDEC-1:0] tb_wdata;
   wire [NDEC-1:0]     tb_done;
   wire [2*NDEC-1:0]   tb_free;
+  wire [NDEC-1:0]     dec_busy;
+  wire [NDEC-1:0]     tb_due;
 
   genvar d;
   generate
@@ -364,7 +400,9 @@ module mipg #(
         .tb_wdata (tb_wdata[256*d +: 256]),
         .tb_done  (tb_done[d]),
         .tb_free  (tb_free[2*d +: 2]),
-        .dec_err  (dec_err[d])
+        .dec_err  (dec_err[d]),
+        .busy     (dec_busy[d]),
+        .tb_due   (tb_due[d])
       );
     end
   endgenerate
@@ -386,6 +424,9 @@ module mipg #(
   wire [7:0]          n1_tile_x;
   wire [7:0]          n1_tile_y;
   wire                n1_stall;
+  wire                tbuf_busy;
+  wire                flt_busy;
+  wire                csc_busy;
 
   mipg_tbuf #(
     .LANES (LANES)
@@ -405,7 +446,8 @@ module mipg #(
     .fl_pair  (fl_pair),
     .fl_addr  (fl_addr),
     .fl_rdata (fl_rdata),
-    .fl_clear (fl_clear)
+    .fl_clear (fl_clear),
+    .busy     (tbuf_busy)
   );
 
   mipg_flt #(
@@ -432,7 +474,8 @@ module mipg #(
     .n1_bank    (n1_bank),
     .n1_tile_x  (n1_tile_x),
     .n1_tile_y  (n1_tile_y),
-    .n1_stall   (n1_stall)
+    .n1_stall   (n1_stall),
+    .busy       (flt_busy)
   );
 
   wire         e1_valid;
@@ -485,24 +528,35 @@ module mipg #(
     .e23_half      (e23_half),
     .e23_data      (e23_data),
     .e23_addr      (e23_addr),
-    .e23_id        (e23_id)
+    .e23_id        (e23_id),
+    .busy          (csc_busy)
   );
 
   // Encoder resets and gate enables, registered next to each partition
-  reg enc_l1_rst;
-  reg enc_l23_rst;
-  reg enc_l1_clk_en;
-  reg enc_l23_clk_en;
+  // clk_en is set while the encoder is not idle or a word for it waits in
+  // the cascade's output register or the skid buffer. The partition
+  // registers clk_en once more ahead of its gate, so the top keeps a copy
+  // of that register (enc_l1_open) and the skid buffer hands a word over
+  // only while the copy is set.
+  reg  enc_l1_rst;
+  reg  enc_l23_rst;
+  reg  enc_l1_clk_en;
+  reg  enc_l23_clk_en;
+  reg  enc_l1_open;
+  reg  enc_l23_open;
+  wire enc_l1_in_valid;
+  wire enc_l23_in_valid;
 
   always @(posedge clk) begin
     enc_l1_rst     <= rst;
     enc_l23_rst    <= rst;
-    enc_l1_clk_en  <= unit_en;
-    enc_l23_clk_en <= unit_en;
+    enc_l1_clk_en  <= ~enc_idle_l1 | e1_valid | enc_l1_in_valid;
+    enc_l23_clk_en <= ~enc_idle_l23 | e23_valid | enc_l23_in_valid;
+    enc_l1_open    <= enc_l1_clk_en | enc_l1_rst;
+    enc_l23_open   <= enc_l23_clk_en | enc_l23_rst;
   end
 
   // Level N+1 encoder with its input and output skid buffers
-  wire         enc_l1_in_valid;
   wire         enc_l1_in_ready;
   wire [321:0] enc_l1_in_word;
   wire         enc_l1_wr_valid;
@@ -518,12 +572,13 @@ module mipg #(
     .WIDTH (322)
   ) u_e1_skid (
     .clk       (clk),
+    .data_clk  (clk),
     .rst       (rst),
     .in_valid  (e1_valid),
     .in_ready  (e1_ready),
     .in_data   ({e1_tag, e1_pair, e1_half, e1_data, e1_addr, e1_id}),
     .out_valid (enc_l1_in_valid),
-    .out_ready (enc_l1_in_ready),
+    .out_ready (enc_l1_in_ready & enc_l1_open),
     .out_data  (enc_l1_in_word)
   );
 
@@ -554,7 +609,6 @@ module mipg #(
   );
 
   // Level N+2 and N+3 encoder
-  wire         enc_l23_in_valid;
   wire         enc_l23_in_ready;
   wire [321:0] enc_l23_in_word;
   wire         enc_l23_wr_valid;
@@ -570,12 +624,13 @@ module mipg #(
     .WIDTH (322)
   ) u_e23_skid (
     .clk       (clk),
+    .data_clk  (clk),
     .rst       (rst),
     .in_valid  (e23_valid),
     .in_ready  (e23_ready),
     .in_data   ({e23_tag, e23_pair, e23_half, e23_data, e23_addr, e23_id}),
     .out_valid (enc_l23_in_valid),
-    .out_ready (enc_l23_in_ready),
+    .out_ready (enc_l23_in_ready & enc_l23_open),
     .out_data  (enc_l23_in_word)
   );
 
@@ -617,12 +672,13 @@ module mipg #(
     .WIDTH (29)
   ) u_code_l1_skid (
     .clk       (clk),
+    .data_clk  (clk),
     .rst       (rst),
     .in_valid  (enc_l1_code_valid),
     .in_ready  (enc_l1_code_ready),
     .in_data   ({enc_l1_code_id, enc_l1_code_value}),
     .out_valid (l1_code_valid),
-    .out_ready (l1_code_ready),
+    .out_ready (l1_code_ready & omd_clk_en),
     .out_data  (l1_code_word)
   );
 
@@ -630,12 +686,13 @@ module mipg #(
     .WIDTH (29)
   ) u_code_l23_skid (
     .clk       (clk),
+    .data_clk  (clk),
     .rst       (rst),
     .in_valid  (enc_l23_code_valid),
     .in_ready  (enc_l23_code_ready),
     .in_data   ({enc_l23_code_id, enc_l23_code_value}),
     .out_valid (l23_code_valid),
-    .out_ready (l23_code_ready),
+    .out_ready (l23_code_ready & omd_clk_en),
     .out_data  (l23_code_word)
   );
 
@@ -643,6 +700,7 @@ module mipg #(
   wire         md_ready;
   wire [34:0]  md_addr;
   wire [255:0] md_data;
+  wire         omd_busy;
 
   mipg_omd u_omd (
     .clk            (gclk_omd),
@@ -663,7 +721,8 @@ module mipg #(
     .md_ready       (md_ready),
     .md_addr        (md_addr),
     .md_data        (md_data),
-    .omd_done       (omd_done)
+    .omd_done       (omd_done),
+    .busy           (omd_busy)
   );
 
   // Write port 0: skid buffer and port register
@@ -678,6 +737,7 @@ module mipg #(
     .WIDTH (291)
   ) u_wr0_skid (
     .clk       (clk),
+    .data_clk  (gclk_port),
     .rst       (port_reset),
     .in_valid  (enc_l1_wr_valid),
     .in_ready  (enc_l1_wr_ready),
@@ -695,7 +755,7 @@ module mipg #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_port) begin
     if (wr0_free & wr0_skid_valid) begin
       wr0_payload <= wr0_skid_data;
     end
@@ -719,6 +779,7 @@ module mipg #(
     .WIDTH (291)
   ) u_wr1_skid (
     .clk       (clk),
+    .data_clk  (gclk_port),
     .rst       (port_reset),
     .in_valid  (enc_l23_wr_valid),
     .in_ready  (enc_l23_wr_ready),
@@ -732,6 +793,7 @@ module mipg #(
     .WIDTH (291)
   ) u_md_skid (
     .clk       (clk),
+    .data_clk  (gclk_port),
     .rst       (port_reset),
     .in_valid  (md_valid),
     .in_ready  (md_ready),
@@ -745,6 +807,7 @@ module mipg #(
     .WIDTH (291)
   ) u_arb (
     .clk       (clk),
+    .data_clk  (gclk_port),
     .rst       (port_reset),
     .a_valid   (wr1_skid_valid),
     .a_ready   (wr1_skid_ready),
@@ -763,6 +826,21 @@ module mipg #(
   // Every written sector has left the block
   assign ports_empty = ~wr0_skid_valid & ~wr0_valid & ~wr1_skid_valid &
                        ~md_skid_valid & ~mem_wr1_valid;
+
+  // Unit clock enables
+  // The request unit pushes sectors into the decoders on credits, with no
+  // ready, so the decoders' gate opens for every beat that the request
+  // unit takes. Tile-buffer writes are announced a cycle ahead by tb_due,
+  // and a bank flag cleared by the filter can restart a waiting decoder.
+  wire beat_take = rsp_valid & rq_rsp_ready;
+
+  always @(posedge clk) begin
+    rq_clk_en  <= unit_wake | rq_busy;
+    dec_clk_en <= unit_wake | (|dec_busy) | (|dq_push0) | (|dq_push1) | beat_take | (|(bd_valid & bd_ready)) |
+                  (|fl_clear);
+    tfc_clk_en <= unit_wake | tbuf_busy | flt_busy | csc_busy | (|tb_due);
+    omd_clk_en <= unit_wake | omd_busy | l1_code_valid | l23_code_valid;
+  end
 
   // Pass-through
   mipg_pt u_pt (

@@ -3,6 +3,7 @@ module mipg_arb #(
   parameter WIDTH = 291
 ) (
   input  wire             clk,
+  input  wire             data_clk,
   input  wire             rst,
   input  wire             a_valid,
   output wire             a_ready,
@@ -38,7 +39,8 @@ module mipg_arb #(
     end
   end
 
-  always @(posedge clk) begin
+  // Data, on data_clk as in the skid buffers
+  always @(posedge data_clk) begin
     if (out_free & pick_a) begin
       out_data <= a_data;
     end else if (out_free & pick_b) begin

@@ -40,7 +40,8 @@ module mipg_csc #(
   output reg                  e23_half,
   output reg  [255:0]         e23_data,
   output reg  [34:0]          e23_addr,
-  output reg  [24:0]          e23_id
+  output reg  [24:0]          e23_id,
+  output wire                 busy
 );
 
   localparam WIDE = (LANES == 8);
@@ -77,6 +78,7 @@ module mipg_csc #(
   wire [15:0] slot_y;
   wire [95:0] slot_index;
   wire [5:0]  slot_last;
+  wire        tile_busy;
 
   mipg_csc_tile u_tile (
     .clk        (clk),
@@ -90,7 +92,8 @@ module mipg_csc #(
     .x_slot     (slot_x),
     .y_slot     (slot_y),
     .index_slot (slot_index),
-    .last_slot  (slot_last)
+    .last_slot  (slot_last),
+    .busy       (tile_busy)
   );
 
   // N+1 groups, written in place
@@ -162,6 +165,8 @@ module mipg_csc #(
 
   // N+2 lane feed
   wire feed_room;
+  wire feed_busy;
+  wire n2_lane_busy;
 
   wire e1_free = !e1_valid || e1_ready;
   wire e1_pop = complete != 3'd0 && e1_free && (!head_first || n2_room) && (head_h || feed_room);
@@ -320,6 +325,7 @@ module mipg_csc #(
       wire [0:0] tag_1;
 
       assign feed_room = 1'b1;
+      assign feed_busy = 1'b0;
 
       mipg_lane #(
         .TAG_WIDTH (6)
@@ -331,7 +337,8 @@ module mipg_csc #(
         .in_tag    ({sent_region, sent_k, sent_h, 1'b0}),
         .out_valid (n2_valid),
         .out_px    (n2_px[31:0]),
-        .out_tag   (tag_0)
+        .out_tag   (tag_0),
+        .busy      (n2_lane_busy)
       );
 
       mipg_lane #(
@@ -363,6 +370,7 @@ module mipg_csc #(
       wire [255:0] head_word = feed_word[feed_read];
 
       assign feed_room = {1'b0, feed_count} + {2'd0, sent} <= 3'd1;
+      assign feed_busy = feed_take;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -401,7 +409,8 @@ module mipg_csc #(
         .in_tag    ({feed_tag[feed_read], feed_quad}),
         .out_valid (n2_valid),
         .out_px    (n2_px[31:0]),
-        .out_tag   (n2_tag)
+        .out_tag   (n2_tag),
+        .busy      (n2_lane_busy)
       );
 
       assign n2_px[63:32] = 32'd0;
@@ -610,6 +619,7 @@ module mipg_csc #(
   end
 
   wire [127:0] n3_quad_in = n3_feed_1 ? {e23_data[191:128], e23_data[63:0]} : n3_hold;
+  wire         n3_lane_busy;
 
   mipg_lane #(
     .TAG_WIDTH (7)
@@ -621,7 +631,8 @@ module mipg_csc #(
     .in_tag    ({n3_feed_tag, n3_feed_2}),
     .out_valid (n3_valid),
     .out_px    (n3_px),
-    .out_tag   (n3_tag)
+    .out_tag   (n3_tag),
+    .busy      (n3_lane_busy)
   );
 
   // N+2 block address: tile offset (x mod 4, y mod 4) * 2 blocks
@@ -670,5 +681,11 @@ module mipg_csc #(
       end
     end
   end
+
+  // Activity for the unit clock gate. N+3 pieces held for bank B, N+2
+  // words blocked behind them and a part-filled group all hold still until
+  // the filter sends more.
+  assign busy = n1_valid || e1_pop || e1_valid || sent || feed_busy || n2_lane_busy || n2_sent || e23_pop ||
+                e23_valid || n3_feed_1 || n3_feed_2 || n3_lane_busy || tile_busy;
 
 endmodule

@@ -13,7 +13,8 @@ module mipg_csc_tile (
   output wire [15:0]  x_slot,
   output wire [15:0]  y_slot,
   output wire [95:0]  index_slot,
-  output wire [5:0]   last_slot
+  output wire [5:0]   last_slot,
+  output reg          busy
 );
 
   // Two tiles can be in the cascade at once, slot = tile parity
@@ -30,7 +31,6 @@ module mipg_csc_tile (
   end
 
   // One level a cycle: t_k = (y >> k) * W_k + (x >> k)
-  reg        busy;
   reg [1:0]  level;
   reg        slot;
   reg [7:0]  x;

@@ -35,7 +35,7 @@ module mipg_ctl #(
   input  wire [LANES/2-1:0] dec_err,
 
   // Clock gates and port reset
-  output reg              unit_en,
+  output reg              unit_wake,
   output wire             port_reset
 );
 
@@ -141,9 +141,12 @@ module mipg_ctl #(
     end
   end
 
-  // Unit clock gates, open while a job runs or the core is in reset
+  // Unit clock gates, opened in reset and from the configuration copy to
+  // the first cycle of the job, so that the units take the new
+  // configuration and job_start. Each unit's own activity keeps its gate
+  // open after that.
   always @(posedge clk) begin
-    unit_en <= rst | (state == CONFIRM) | (state == RUN);
+    unit_wake <= rst | (state == CONFIRM);
   end
 
   // Memory ports stay in reset for two cycles after rst falls

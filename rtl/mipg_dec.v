@@ -31,7 +31,9 @@ module mipg_dec #(
   output reg          tb_done,
   input  wire [1:0]   tb_free,
 
-  output reg          dec_err
+  output reg          dec_err,
+  output wire         busy,
+  output wire         tb_due
 );
 
   // Input queue
@@ -198,21 +200,28 @@ module mipg_dec #(
   end
 
   // Head refill: from the heads and the ring front after a consume, or
-  // straight from the pushed sectors once those run out.
+  // straight from the pushed sectors once those run out. A head that stays
+  // empty is not loaded, so a waiting decoder does not copy rsp_data.
 
   wire [255:0] shift0 = consume[1] ? ring_out0 : head1;
   wire [255:0] shift1 = consume[1] ? ring_out1 : ring_out0;
 
   always @(posedge clk) begin
     if (avail_left == 4'd0) begin
-      head0 <= push_first;
+      if (push_count != 2'd0) begin
+        head0 <= push_first;
+      end
     end else if (consume != 2'd0) begin
       head0 <= shift0;
     end
     if (avail_left == 4'd0) begin
-      head1 <= rsp_data[511:256];
+      if (push_count == 2'd2) begin
+        head1 <= rsp_data[511:256];
+      end
     end else if (avail_left == 4'd1) begin
-      head1 <= push_first;
+      if (push_count != 2'd0) begin
+        head1 <= push_first;
+      end
     end else if (consume != 2'd0) begin
       head1 <= shift1;
     end
@@ -439,5 +448,15 @@ module mipg_dec #(
       tb_addr[0] <= 1'b1;
     end
   end
+
+  // Activity for the unit clock gate
+  // busy is 1 whenever a register would change without a new push or
+  // descriptor. A decoder that waits for sectors or for its bank holds
+  // still, so its gate can close.
+  assign busy = f_load || f_finish || row_go || (consume != 2'd0) || (pop_owed != 4'd0) || dq_pop ||
+                dec_err || r1_valid || r2_valid || right_owed || tb_we || tb_done;
+
+  // A tile-buffer write or done pulse follows in the next cycle
+  assign tb_due = (r2_valid && r2_row[0]) || right_owed;
 
 endmodule

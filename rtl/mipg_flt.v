@@ -30,7 +30,8 @@ module mipg_flt #(
   output wire [2:0]            n1_rank,
   output wire                  n1_bank,
   output wire [7:0]            n1_tile_x,
-  output wire [7:0]            n1_tile_y
+  output wire [7:0]            n1_tile_y,
+  output wire                  busy
 );
 
   // Tile descriptors, current and one ahead
@@ -157,6 +158,7 @@ module mipg_flt #(
   // Lanes, lane 2q+j on quad j of slot q
   wire [TAG-1:0] out_tag;
   wire [LANES-1:0] out_valid;
+  wire [LANES-1:0] lane_busy;
 
   genvar lane;
   generate
@@ -180,7 +182,8 @@ module mipg_flt #(
         .in_tag    (read_tag_2[WIDTH-1:0]),
         .out_valid (out_valid[lane]),
         .out_px    (n1_px[32*lane +: 32]),
-        .out_tag   (lane_tag)
+        .out_tag   (lane_tag),
+        .busy      (lane_busy[lane])
       );
 
       if (lane == 0) begin : g_tag
@@ -191,5 +194,10 @@ module mipg_flt #(
 
   assign n1_valid = out_valid[0];
   assign {n1_tile_y, n1_tile_x, n1_bank, n1_rank, n1_pair, n1_word} = out_tag;
+
+  // Activity for the unit clock gate. A filter that waits for its bank to
+  // fill or for the cascade holds still. Every lane runs in step with lane 0.
+  assign busy = go || take || (!current_valid && ahead_valid) || fl_re || (fl_clear != 2'b00) ||
+                read_valid_1 || read_valid_2 || lane_busy[0];
 
 endmodule

@@ -12,7 +12,8 @@ module mipg_lane #(
   input  wire [TAG_WIDTH-1:0] in_tag,
   output wire                 out_valid,
   output wire [31:0]          out_px,
-  output wire [TAG_WIDTH-1:0] out_tag
+  output wire [TAG_WIDTH-1:0] out_tag,
+  output wire                 busy
 );
 
   localparam STAGES = 5;
@@ -117,5 +118,6 @@ module mipg_lane #(
   assign out_valid = valid[STAGES];
   assign out_px = {alpha[STAGES], code[2], code[1], code[0]};
   assign out_tag = tag[STAGES];
+  assign busy = |valid;
 
 endmodule

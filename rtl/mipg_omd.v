@@ -26,7 +26,8 @@ module mipg_omd (
   input  wire         md_ready,
   output reg  [34:0]  md_addr,
   output reg  [255:0] md_data,
-  output reg          omd_done
+  output reg          omd_done,
+  output wire         busy
 );
 
   localparam [1:0] TAKE    = 2'd0;
@@ -300,5 +301,10 @@ module mipg_omd (
       omd_done <= &level_done;
     end
   end
+
+  // Activity for the unit clock gate. omd_done follows the last accepted
+  // sector a cycle later, which the gate covers because its enable falls a
+  // cycle after busy.
+  assign busy = (state != TAKE) || sram_ce || capture_valid0 || capture_valid1 || md_valid;
 
 endmodule

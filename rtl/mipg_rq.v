@@ -44,7 +44,8 @@ module mipg_rq #(
   output reg  [511:0]           rsp_data,
   output reg  [LANES/2-1:0]     dq_push0,
   output reg  [LANES/2-1:0]     dq_push1,
-  input  wire [LANES/2-1:0]     dq_pop
+  input  wire [LANES/2-1:0]     dq_pop,
+  output wire                   busy
 );
 
   localparam NDEC = LANES / 2;
@@ -778,5 +779,11 @@ module mipg_rq #(
       rq_walk_done <= 1'b1;
     end
   end
+
+  // Activity for the unit clock gate
+  // After the walk only the descriptor FIFOs still move. Pops that arrive
+  // while the gate is closed are not counted, which is harmless because
+  // job_start sets every credit back to a full queue.
+  assign busy = active || tile_valid || (bd_valid != {NDEC{1'b0}});
 
 endmodule

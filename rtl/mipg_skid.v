@@ -3,6 +3,7 @@ module mipg_skid #(
   parameter WIDTH = 32
 ) (
   input  wire             clk,
+  input  wire             data_clk,
   input  wire             rst,
   input  wire             in_valid,
   output reg              in_ready,
@@ -35,8 +36,9 @@ module mipg_skid #(
     end
   end
 
-  // Data
-  always @(posedge clk) begin
+  // Data, which loads only on a transfer, so data_clk may be a gated clk
+  // that is open whenever a transfer can happen
+  always @(posedge data_clk) begin
     if (out_free & skid_valid) begin
       out_data <= skid_data;
     end else if (out_free & in_take) begin
@@ -44,7 +46,7 @@ module mipg_skid #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (~out_free & in_take) begin
       skid_data <= in_data;
     end

@@ -22,7 +22,8 @@ module mipg_tbuf #(
   input  wire                   fl_pair,
   input  wire [5:0]             fl_addr,
   output wire [1023:0]          fl_rdata,
-  input  wire [1:0]             fl_clear
+  input  wire [1:0]             fl_clear,
+  output wire                   busy
 );
 
   localparam NDEC = LANES / 2;
@@ -157,5 +158,8 @@ module mipg_tbuf #(
       assign fl_rdata = {512'd0, read_data};
     end
   endgenerate
+
+  // Activity for the unit clock gate
+  assign busy = (tb_we != {NDEC{1'b0}}) || (tb_done != {NDEC{1'b0}}) || (fl_clear != 2'b00) || fl_re || read_q;
 
 endmodule

@@ -72,7 +72,7 @@ module mipg_ctl_tb;
   wire [139:0] cfg_data_base;
   wire [139:0] cfg_md_base;
   wire         job_start;
-  wire         unit_en;
+  wire         unit_wake;
   wire         port_reset;
 
   reg            rq_walk_done = 1'b0;
@@ -158,7 +158,7 @@ module mipg_ctl_tb;
     .omd_done          (omd_done),
     .ports_empty       (ports_empty),
     .dec_err           (dec_err),
-    .unit_en           (unit_en),
+    .unit_wake         (unit_wake),
     .port_reset        (port_reset)
   );
 
@@ -202,8 +202,8 @@ module mipg_ctl_tb;
       dec_err      <= {NDEC{1'b0}};
     end else if (job_start) begin
       job_count = job_count + 1;
-      if (!unit_en) begin
-        fail("job_start while the unit clocks are gated");
+      if (!unit_wake) begin
+        fail("job_start while the unit clocks are not woken");
       end
       if (running) begin
         fail("job_start during a job");
@@ -286,11 +286,11 @@ module mipg_ctl_tb;
 
   always @(posedge clk) begin
     if (settled) begin
-      if ($isunknown({ack, core_busy, job_start, unit_en, port_reset, err_decode})) begin
+      if ($isunknown({ack, core_busy, job_start, unit_wake, port_reset, err_decode})) begin
         fail("control output unknown");
       end
-      if (rst && rst_before[1] && !unit_en) begin
-        fail("unit clocks gated during reset");
+      if (rst && rst_before[1] && !unit_wake) begin
+        fail("unit clocks not woken during reset");
       end
     end
   end
@@ -543,7 +543,7 @@ module mipg_ctl_tb;
     rst_n = 1'b1;
     #10000;
     settled = 1'b1;
-    if ($isunknown({ack, core_busy, job_start, unit_en, port_reset, req, irq})) begin
+    if ($isunknown({ack, core_busy, job_start, unit_wake, port_reset, req, irq})) begin
       fail("outputs unknown after reset");
     end
 
