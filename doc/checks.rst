@@ -48,6 +48,13 @@ Every sample that holds X or Z counts in ``xcheck_unknown_outputs``.
 ``+skip_reset=rst_n`` or ``+skip_reset=hresetn`` (through ``XCHECK_ARGS``)
 leaves one reset unasserted, which must make the check fail.
 
+The check does not see a unit clock gate that stays closed during reset.
+The gate's enable register is unknown until the first reset edge, the
+clock gate model then gives an unknown clock, and the simulator takes its
+edges as clock edges. With the reset term taken out of the decoders' gate
+enable, the check and the reset runs of the bench still passed. That rule
+therefore rests on the reset term of each enable in the RTL.
+
 Clock gating
 ------------
 
