@@ -10,6 +10,13 @@
 # short for that lead, so the gate is copied for the SRAM, with the same
 # enables, and the copy is fed from the free tree above. Buffers after the
 # branch's cell take back a lead that comes out too large.
+#
+# The branch's cell stands at the SRAM, and a buffer at the tree net that
+# feeds it drives the wire between them, with any delay buffers beside it.
+# With that wire hung on the standing tree, the registers below it came up
+# to 60 ps late after the tree had been evened out (top-27), and with the
+# cell itself at the tree net, its wire to the SRAM cost up to 180 ps of
+# lead (top-29).
 
 set sram_buffer_cell [$db findMaster $SRAM_CLOCK_BUFFER]
 set delay_buffer_cell [$db findMaster $SRAM_DELAY_BUFFER]
@@ -167,6 +174,16 @@ foreach entry $sram_clocks {
     $cell setLocation $pin_x $pin_y
     $cell setPlacementStatus PLACED
 
+    set tap [odb::dbInst_create $block $sram_buffer_cell sram_clock_tap_$made]
+    set tap_net [odb::dbNet_create $block sram_clock_tap_net_$made]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    $input connect $tap_net
+    set input [$tap findITerm A]
+    set cell_delay [expr {$cell_delay + 30.0}]
+    $tap setLocation $pin_x $pin_y
+    $tap setPlacementStatus PLACED
+
     set candidates {}
     foreach net $nets {
         if {[string match sram_clock_* [$net getName]]} {
@@ -204,6 +221,9 @@ foreach entry $sram_clocks {
             $input disconnect
         }
         $input connect $net
+        lassign [driver_xy $net] tap_x tap_y
+        $tap setLocation $tap_x $tap_y
+        $tap setPlacementStatus PLACED
         detailed_placement
         estimate_parasitics -placement
         set sram_arrival [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_max_rise]
@@ -228,7 +248,8 @@ foreach entry $sram_clocks {
         [$delay findITerm Y] connect $feed
         $input connect $feed
         set input [$delay findITerm A]
-        $delay setLocation $pin_x $pin_y
+        lassign [driver_xy $upstream] tap_x tap_y
+        $delay setLocation $tap_x $tap_y
         $delay setPlacementStatus PLACED
         detailed_placement
         estimate_parasitics -placement
