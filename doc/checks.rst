@@ -95,7 +95,8 @@ and the settings in ``flow/*.cfg`` to the rules of the floorplan
 description:
 
 * ``CORE_UTILIZATION`` is 62 at both levels, and the utilization at the
-  floorplan lies in the band above.
+  floorplan, with the cells grown by ``PLACEMENT_GROWTH`` as the sizing
+  rule counts them, lies in the band above.
 * ``MACRO_PLACE_HALO`` is 2.16 um at the top and 1.08 um in the partition,
   and no row or standard cell lies within that distance of a macro.
 * The partition's SRAMs are upright, flush with the west and east core
@@ -215,37 +216,37 @@ top, first scan flop's ``SE`` tied low     chain 5, 6,491 unknown bits of
 A tied ``SE`` leaves the netlist whole for the trace, so only the shift can
 find it.
 
-We ran both targets on the routed netlists of run top-19 (the encoder of
-enc-12 under both instances). Both levels passed:
+We ran ``scan-shift`` on the routed netlists of run top-30 (the encoder of
+enc-14 under both instances). Both levels passed:
 
-========= ======== ============== ======== =====
-Level     Chain    Length         Inverted Clock
-========= ======== ============== ======== =====
-mipg_enc  0 and 1  3,214          no       clk
-mipg      0        3,713          yes      clk
-mipg      1        3,222          no       clk
-mipg      2        823            yes      clk
-mipg      3 to 11  2,585 to 2,586 4 and 9  clk
-mipg      12       4,319          yes      clk
-mipg      13       3,220          no       clk
-mipg      14       218            no       clk
-mipg      15       351            yes      hclk
-========= ======== ============== ======== =====
+========= ======== ============== ============ =====
+Level     Chain    Length         Inverted     Clock
+========= ======== ============== ============ =====
+mipg_enc  0 and 1  3,214          no           clk
+mipg      0        3,614          no           clk
+mipg      1        3,230          no           clk
+mipg      2        915            yes          clk
+mipg      3 to 11  2,586 to 2,587 3, 7 and 11  clk
+mipg      12       4,320          no           clk
+mipg      13       3,230          no           clk
+mipg      14       208            no           clk
+mipg      15       351            yes          hclk
+========= ======== ============== ============ =====
 
 Every flop is on a chain, no chain takes both clocks and none ends on a
 synchronizer's first stage. Chains 1 and 13 each carry one chain of an
-encoder instance, and chains 0 and 12 the other two with flops of the top
-around them. The stitch weighs a partition's chain by its length, so the
-longest chain holds 4,319 flops, where the first stitch, which took a
-partition's chain as one link, gave two chains of 8,153 and 8,154. Chains 2
-and 14 are short because the partition chains fall at the edges of their
-bands.
+encoder instance with 16 flops of the top, and chains 0 and 12 the other
+two with more flops of the top around them. The stitch weighs a
+partition's chain by its length, so the longest chain holds 4,320 flops,
+where the first stitch, which took a partition's chain as one link, gave
+two chains of 8,153 and 8,154. Chains 2 and 14 are short because the
+bands that hold the partition chains take their flops.
 
 ========= ============ ============
 Level     Shift cycles Simulation
 ========= ============ ============
-mipg_enc  3,278        2.2 s
-mipg      4,383        12.5 s
+mipg_enc  3,278        3.3 s
+mipg      4,384        20.0 s
 ========= ============ ============
 
 The whole ``scan-shift`` took about a minute on four cores, and the
@@ -254,38 +255,39 @@ self-test between one and one and a half minutes.
 Results
 -------
 
-The figures below were taken on run top-19 (RTL of commit c82f9d6) and
-its encoder, enc-12: utilization on the placed databases, the rest on the
-routed ones, power with each level's SPEF (run power-2). The SRAMs have
-typical-only models, so the power figures are estimates.
+The figures below were taken on run top-30 (RTL of commit fd23864) and
+its encoder, enc-14: utilization on the placed databases, the rest on the
+routed ones, power with each level's SPEF. The SRAMs have typical-only
+models, so the power figures are estimates.
 
 ================================= ============ ================= ========
 Figure                            Value        Limit             Result
 ================================= ============ ================= ========
 ``xcheck_unknown_outputs``        0 of 687     0                 PASS
-``gated_flops_pct``               99.8         at least 90       PASS
-``slvt_pct``                      10.3         at most 32        PASS
-``utilization_pct`` (placed)      67.1         60.5 to 63.5      FAIL
-``floorplan_faults``              0            0                 PASS
-``power_workload_mw``             110.55       .                 .
-``power_quarter_mw``              65.31        .                 .
-``power_idle_mw``                 20.89        .                 .
-``quarter_pct``                   59.1         at most 40        FAIL
-``idle_pct``                      18.9         at most 15        FAIL
+``gated_flops_pct``               99.7         at least 90       PASS
+``slvt_pct``                      8.2          at most 32        PASS
+``utilization_pct`` (placed)      63.9         60.5 to 63.5      FAIL
+``power_workload_mw``             108.25       .                 .
+``power_quarter_mw``              48.13        .                 .
+``power_idle_mw``                 17.19        .                 .
+``quarter_pct``                   44.5         at most 40        FAIL
+``idle_pct``                      15.9         at most 15        FAIL
 ================================= ============ ================= ========
 
-SRAM power, which the limits leave out, came to 56.72 mW at full load,
-57.01 mW at quarter load and 1.81 mW at idle. Every pin of both levels took
+SRAM power, which the limits leave out, came to 51.85 mW at full load,
+24.17 mW at quarter load and 1.81 mW at idle. Every pin of both levels took
 its activity from the SAIF.
 
-Both power ratios are further off than on the placed estimate (power-1:
-42.8% and 18.0%), because the routed netlists have their clock trees. At
-the top, clock power is 28.5 mW at full load, 24.5 mW at quarter load and
-6.6 mW at idle, so the clock gates stay open for most of the time that the
-design waits for read data at quarter load.
+On top-19, before the unit clock gates followed each unit's work, the
+ratios were 59.1% at quarter load and 18.9% at idle (power-2). At the top
+the clock group now takes 39.6 mW at full load, 20.1 mW at quarter load
+and 4.7 mW at idle. Most of what is left at idle is the pass-through, whose
+inputs the bench drives with new random data on every cycle (run record
+"Unit clock enables that follow the work").
 
-The placed design sits above the utilization band because placement adds
-buffers that the sizing rule does not count.
+The placed design sits above the utilization band. The outline is sized
+with the growth that placement gave on the RTL before the gate enables
+(62.7% on top-26), and the enables' logic took more repair at placement.
 
 Failure on bad inputs
 ---------------------
@@ -371,31 +373,33 @@ For development, ``FLAT_LEVEL=mipg_enc`` times the partition alone,
 parasitics estimated from the placement of an unrouted database. Such a run
 is marked as estimated and always fails.
 
-On the routed top of run top-19 every run linked all 219,330 cells with
-no unannotated net and no unconstrained endpoint. FF met in both modes,
-and SS and TT missed by a picosecond or less at the top's ports:
+On the routed top of run top-30 every run linked all 216,499 cells with
+no unannotated net and no unconstrained endpoint, and every corner and
+mode met:
 
-====== ====== ========== ========= ==================================================
-Corner Mode   Setup (ps) Hold (ps) Worst path
-====== ====== ========== ========= ==================================================
-SS     func   -1.0       -0.0      setup ``u_pt.out_data[403]`` to ``pt_out_data[403]``,
-                                   hold ``mem_rd_rsp_valid`` into ``g_rsp_group[0]``
-SS     shift  +422.5     -0.0      hold as in func
-TT     func   +90.3      -0.5      hold ``mem_rd_req_ready`` to ``rd_req_valid``
-TT     shift  +502.1     -0.5      as in func
-FF     func   +140.3     +0.5
-FF     shift  +545.1     +0.5
-====== ====== ========== ========= ==================================================
+====== ====== ========== =========
+Corner Mode   Setup (ps) Hold (ps)
+====== ====== ========== =========
+SS     func   +9.5       +22.7
+SS     shift  +443.8     +22.7
+TT     func   +100.0     +14.0
+TT     shift  +517.7     +14.0
+FF     func   +137.1     +8.6
+FF     shift  +556.8     +8.6
+====== ====== ========== =========
 
-Paths inside the partitions had 9.2 ps of hold at FF and 21.9 ps of setup
-at SS, as in the partition alone. Paths through the partitions' pins had
-26.3 ps of setup and 22.7 ps of hold. The misses are port paths, and the
-top's own sign-off met them (``slack`` passed at every corner and mode).
-The difference is the reference of the port budgets. The constraints
-count them from the mean clock arrival over the registers that the
-timer sees, which flat are the top's and both partitions' registers, and
-in the top's own run the top's registers alone, with the partitions as
-macros. Each run took 12 to 17 s and about 1.6 GB.
+Paths inside the partitions had 20.3 ps of setup at SS and 8.9 ps of hold
+at the worst corner, as in the partition alone. Paths through the
+partitions' pins had 62.1 ps of setup and 50.5 ps of hold at SS. Each run
+took 12 to 17 s and about 1.7 GB.
+
+On top-19, before the SRAM branches were taken off the standing tree,
+SS and TT had missed by a picosecond or less at the top's ports (-1.0 ps
+of setup from ``u_pt.out_data[403]`` to ``pt_out_data[403]``, -0.5 ps of
+hold from ``mem_rd_req_ready``). Flat, the port budgets count from the
+mean arrival over the top's and both partitions' registers, and in the
+top's own run over the top's registers alone, so port registers far from
+the mean showed first there.
 
 ``make flat-timing-selftest`` runs the check at SS in the functional mode,
 first on the good inputs (the top once it is routed, the partition alone
@@ -459,20 +463,22 @@ fails.
 ================================ ============= ============= ======== ========
 Figure                           partition, SS partition, FF top, SS  top, FF
 ================================ ============= ============= ======== ========
-``clk registers``                6428          6428          25931    25931
-``clk insertion_mean_ps``        243.5         123.1         435.3    230.5
-``clk register_spread_ps``       31.9          16.1          65.9     43.0
-``clk macro_arrival_min_ps``     153.9         77.4          166.6    90.5
-``clk port_register_offset_ps``  24.6          13.1          30.5     -17.5
-``hclk insertion_mean_ps``       .             .             149.6    76.9
-``hclk register_spread_ps``      .             .             7.3      4.1
-``sram_hold_buffers``            0             0             100      100
+``clk registers``                6428          6428          25938    25938
+``clk insertion_mean_ps``        238.4         121.4         387.1    203.0
+``clk register_spread_ps``       16.5          10.4          31.3     22.9
+``clk macro_arrival_min_ps``     157.4         80.2          151.7    83.0
+``clk port_register_offset_ps``  8.2           5.9           -13.3    9.5
+``hclk insertion_mean_ps``       .             .             155.6    81.2
+``hclk register_spread_ps``      .             .             5.4      2.7
+``sram_hold_buffers``            0             0             138      138
 ================================ ============= ============= ======== ========
 
-The figures come from the final layouts of run top-19 and its encoder
-(enc-12), with their SPEF. The port registers of the top lie within 30.5 ps
-of the mean arrival at SS, against sign-off's 34 ps (5% of the period), and
-100 hold buffers feed the top's SRAM inputs. The macro arrivals at the top
-include the partitions' clock pins, which the tree reaches about 270 ps
-ahead of the top's registers to allow for the partitions' own latency.
-Each run took about 3 s at the partition and 10 s at the top.
+The figures come from the final layouts of run top-30 and its encoder
+(enc-14), with their SPEF. The port registers of the top lie within 13.3
+ps of the mean arrival at SS, against sign-off's 34 ps (5% of the period),
+where top-19 had 30.5 ps, and 138 hold buffers feed the top's SRAM inputs
+(100 on top-19). The top's SRAM clock pins are reached 72.6 to 99.9 ps
+before the mean register arrival at SS and 28.2 to 46.5 ps before it at
+FF. The macro arrivals at the top include the partitions' clock pins,
+which the tree reaches about 230 ps ahead of the top's registers to allow
+for the partitions' own latency. Each run took about 3 s at the partition and 10 s at the top.

@@ -476,13 +476,21 @@ def main():
         value = settings[level].get("MACRO_PLACE_HALO")
         report.rule(value is not None and abs(float(value) - HALO_UM[level]) < 1e-6, f"{level}: MACRO_PLACE_HALO {value}, {HALO_UM[level]} wanted")
 
-    # Utilization at the floorplan, with each flop at the area of its scan twin
+    # Utilization at the floorplan as the sizing rule counts it: each flop at
+    # the area of its scan twin, and the cells grown by what placement adds
     floorplan_partition = levels.load("mipg_enc", args.floorplan_partition)
     floorplan_top = levels.load("mipg", args.floorplan_top)
-    sized = utilization.measure(floorplan_partition[1], floorplan_top[1], scan_twins=True)
-    print(f"FIGURE utilization_floorplan_pct {sized['all']:.1f}")
-    report.rule(utilization.LOW_PCT <= sized["all"] <= utilization.HIGH_PCT,
-                f"all levels: utilization at the floorplan {sized['all']:.1f}%, {utilization.LOW_PCT}% to {utilization.HIGH_PCT}% wanted")
+    growth = float(settings["mipg"].get("PLACEMENT_GROWTH", "1.0"))
+    partition_cells, partition_macros, _ = utilization.contents(floorplan_partition[1], scan_twins=True)
+    top_cells, top_macros, found = utilization.contents(
+        floorplan_top[1], {"mipg_enc": (partition_cells, partition_macros)}, scan_twins=True)
+    report.rule(found == len(levels.PARTITION_INSTANCES),
+                f"all levels: {found} partition instances in the floorplan, {len(levels.PARTITION_INSTANCES)} wanted")
+    sized = 100.0 * (top_cells * growth + top_macros) / utilization.core_area(floorplan_top[1])
+    print(f"all levels at the floorplan: cells {top_cells:.0f} um2, growth {growth}, SRAMs {top_macros:.0f} um2")
+    print(f"FIGURE utilization_floorplan_pct {sized:.1f}")
+    report.rule(utilization.LOW_PCT <= sized <= utilization.HIGH_PCT,
+                f"all levels: utilization at the floorplan {sized:.1f}%, {utilization.LOW_PCT}% to {utilization.HIGH_PCT}% wanted")
     del floorplan_partition, floorplan_top
 
     # Placed partition
