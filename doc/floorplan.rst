@@ -50,6 +50,26 @@ Its height is rounded up to the 2.16 um step on which macros are placed
 224.64 x 359.86 um. A margin of 1.08 um all round takes the pins, so the die
 is 226.80 x 362.02 um (82,105 um2).
 
+RTL freeze
+----------
+
+The RTL was frozen at commit fd23864, the change that gave each unit's
+clock gate an enable of its own. From then on an RTL change needs a reason
+from a report, a review or a failing test. The outline that the 62%
+starting utilization gives on that RTL is fixed with it:
+
+================ ======================= ==================== ==========
+Level            Die (um)                Die area (um2)       Run
+================ ======================= ==================== ==========
+mipg             362.016 x 226.800       82,105               top-30
+mipg_enc         119.880 x 98.280        11,782               top-30
+================ ======================= ==================== ==========
+
+The top's core is 359.856 x 224.640 um (80,838 um2), and the first
+placement of top-30 holds 62.7% of it over all levels. The floorplan
+scripts still derive the outline from the netlist, so the frozen RTL
+gives it back exactly.
+
 The first estimate in the plan was 285 x 178 um, for about 80,000 cells in
 all. Synthesis gives 112,509 cells in the top and 20,461 in each encoder,
 153,431 in all, which is what the larger outline holds. At LANES = 8 the

@@ -496,7 +496,10 @@ ports, with the outputs tied low, and the chains are stitched after
 placement. Clock gates are the kit's ICG, with SE on scan_en.
 
 Each unit has its own gate near the clock root, enabled from a register
-while the unit has work or its domain is in reset. Finer gates are inferred
+while the unit has work or its domain is in reset. The data registers of
+the memory ports' skid buffers and port registers share a gate that is open
+while the core is busy, and their valids and readies stay on the free
+clock. The unit descriptions list each enable. Finer gates are inferred
 by synthesis from register enables, and every data register loads only when
 its data is valid. At least 90% of the flops sit behind a gate. Every gate
 is enabled while its domain is in reset, and the reset lasts at least two

@@ -80,3 +80,9 @@ top-25,mipg,4,final,-101.2,,3.1,,0,82399,,112418,top_outline.rst
 top-26,mipg,4,place,24.5,0.0,9.1,,,80838,,112418,top_outline.rst
 top-26,mipg,4,cts,6.1,0.0,10.0,,,80838,,112418,top_outline.rst
 top-26,mipg,4,final,10.5,0.0,6.8,,0,80838,,112418,top_outline.rst
+top-27,mipg,4,place,-78.9,-2775.3,14.6,,,80838,,112525,power_enables.rst
+top-27,mipg,4,cts,1.6,0.0,10.0,,,80838,,112525,sram_branches.rst
+top-27,mipg,4,final,-0.8,,9.1,,0,80838,,112525,sram_branches.rst
+top-30,mipg,4,cts,2.5,0.0,10.0,,,80838,,112525,sram_branches.rst
+top-30,mipg,4,final,9.5,0.0,8.6,,0,80838,,112525,sram_branches.rst
+enc-14,mipg_enc,,final,20.2,0.0,8.9,,0,11547,,20674,sram_branches.rst

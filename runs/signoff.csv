@@ -18,7 +18,7 @@ mipg_enc,bench_half_detail_tile_cycles,261
 mipg_enc,bench_idle_end_ns,3357
 mipg_enc,bench_idle_start_ns,637.1
 mipg_enc,bench_lanes,4
-mipg_enc,bench_quarter_end_ns,11624.6
+mipg_enc,bench_quarter_end_ns,11625.8
 mipg_enc,bench_quarter_start_ns,169.6
 mipg_enc,bench_quarter_tile_cycles,1032.8
 mipg_enc,bench_regions_7711_interval_1,261
@@ -32,15 +32,15 @@ mipg_enc,bench_regions_7711_tile_cycles,261
 mipg_enc,bench_tile_cycles,261
 mipg_enc,bench_workload_end_ns,3325.8
 mipg_enc,bench_workload_start_ns,233.3
-mipg_enc,cell_area_um2,4450.84
+mipg_enc,cell_area_um2,4446.08
 mipg_enc,core_area_um2,11547.4
 mipg_enc,die_area_um2,11781.8
 mipg_enc,excepted_endpoints,0
 mipg_enc,exceptions,2
-mipg_enc,hold_slack_ns,0.008484
+mipg_enc,hold_slack_ns,0.008534
 mipg_enc,period_ns,0.68
-mipg_enc,power_mw,25.6048
-mipg_enc,setup_slack_ns,0.022985
+mipg_enc,power_mw,24.8075
+mipg_enc,setup_slack_ns,0.024261
 mipg_enc,synth_cells,20674
 mipg_enc,timed_endpoints,29674
-mipg_enc,wire_length_um,187538
+mipg_enc,wire_length_um,187545

@@ -25,7 +25,7 @@ port registers, worst offset SS (ps)     74.0     11.1     10.9
 port registers, worst offset FF (ps)     49.7     9.1      9.7
 SRAM lead at SS (ps)                     22 - 109 -95 - 178 81 - 94
 SRAM lead at FF (ps)                     6 - 51   -201 - 85 18 - 47
-SRAMs under 40 ps at FF                  7 of 10  8 of 10  4 of 10
+SRAMs under 40 ps at FF                  7 of 10  9 of 10  5 of 10
 setup after the tree (ps)                +1.6     0.0      +2.5
 hold after the tree (ps)                 +10.0    -73.7    +10.0
 ======================================== ======== ======== ========
@@ -38,7 +38,7 @@ one buffer's input. The encoder uses the same script; its two SRAMs lead
 by 83.6 and 82.0 ps at SS and 41.9 and 41.1 ps at FF on top-30's encoder
 (87.8 and 86.3, 44.8 and 44.3 before).
 
-Four of the top's SRAMs still lead by less than 40 ps at FF after the tree
-(18.3 to 37.4 ps), because each branch is built against the arrivals of the
+Five of the top's SRAMs still lead by less than 40 ps at FF after the tree
+(18.3 to 39.8 ps), because each branch is built against the arrivals of the
 moment and the repair that follows moves them. Their hold is repaired with
 buffers on the SRAM inputs.
