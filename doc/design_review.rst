@@ -103,8 +103,9 @@ Plan review
      - medium
      - Every gate is enabled while its domain is in reset, and the reset
        lasts two cycles beyond that.
-     - the four-state x-check (``make xcheck``); reset in mid-traffic in
-       the core_reset and fabric_reset runs
+     - the four-state x-check (``make xcheck``), which does not see a gate
+       that stays closed during reset (checks document, "Reset X check");
+       reset in mid-traffic in the core_reset and fabric_reset runs
    * - R11
      - The first AHB write after hresetn has its address phase while a
        synchronizer still holds reset and is lost.
@@ -118,23 +119,25 @@ Plan review
      - low
      - Budgets count from the mean clock arrival. All port registers are in
        the top on one balanced branch with the pass-through flops.
-     - sign-off timing and clocks at both levels (not run yet)
+     - sign-off timing and clocks at both levels (enc-14 passed both;
+       top-30 passed both); port registers within 13.3 ps of the mean at SS
+       on top-30 (clock reports)
    * - R13
      - mipg_omd cannot reach the arbiter behind mem_wr1, because no top wire
        may cross u_enc_l23.
      - medium
      - A north strip of about 15 um above both partitions holds the
        write-port registers and the arbiter.
-     - the floorplan check (``make floorplan-check``); top global route
-       with no route over a partition (not run yet)
+     - the floorplan check (``make floorplan-check``); the top routed with
+       no wire over a partition (top-30)
    * - R14
      - A 50 ps clock lead to the SRAMs shrinks to 23 ps at FF while their
        50 ps hold stays, and 3,252 SRAM inputs miss hold by about 14 ps.
      - medium
      - The SRAM clock branch leads by about 90 ps at SS, so that it keeps
        at least 40 ps at FF.
-     - sign-off hold at FF on every SRAM pin and the count of hold buffers
-       on SRAM inputs (not run yet)
+     - sign-off hold at FF on every SRAM pin (met on top-30) and the count
+       of hold buffers on SRAM inputs (138 on top-30, clock reports)
    * - R15
      - LANES = 8 comes to about 105,000 cells against about 80,000, and
        LANES = 4 to about 67,000.
@@ -148,9 +151,8 @@ Plan review
      - medium
      - Stages are planned at about 18 LVT levels. SLVT is kept for the
        packer loop and the port paths.
-     - placed timing at SS (+19.2 ps at the top, +14.9 ps in the encoder);
-       the Vt mix on the placed netlist (``make vt-mix``); on the routed
-       netlist not run yet
+     - sign-off timing at SS (top-30 and enc-14 met); the Vt mix on the
+       routed netlists (``make vt-mix``, 8.2% SLVT on top-30)
 
 Second reading
 --------------

@@ -86,3 +86,5 @@ top-27,mipg,4,final,-0.8,,9.1,,0,80838,,112525,sram_branches.rst
 top-30,mipg,4,cts,2.5,0.0,10.0,,,80838,,112525,sram_branches.rst
 top-30,mipg,4,final,9.5,0.0,8.6,,0,80838,,112525,sram_branches.rst
 enc-14,mipg_enc,,final,20.2,0.0,8.9,,0,11547,,20674,sram_branches.rst
+enc-signoff-5,mipg_enc,,signoff,24.3,0.0,8.5,,0,11547,,20674,top_whole_signoff.rst
+top-signoff-3,mipg,4,signoff,14.2,0.0,8.1,,0,80838,,112525,top_whole_signoff.rst

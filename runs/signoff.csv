@@ -1,4 +1,51 @@
 name,figure,value
+mipg,bench_checker_interval_1,261
+mipg,bench_checker_interval_2,261
+mipg,bench_checker_interval_3,261
+mipg,bench_checker_interval_4,261
+mipg,bench_checker_interval_5,261
+mipg,bench_checker_interval_6,261
+mipg,bench_checker_interval_7,261
+mipg,bench_checker_tile_cycles,261
+mipg,bench_half_detail_interval_1,261
+mipg,bench_half_detail_interval_2,261
+mipg,bench_half_detail_interval_3,261
+mipg,bench_half_detail_interval_4,261
+mipg,bench_half_detail_interval_5,261
+mipg,bench_half_detail_interval_6,261
+mipg,bench_half_detail_interval_7,261
+mipg,bench_half_detail_tile_cycles,261
+mipg,bench_idle_end_ns,3357
+mipg,bench_idle_start_ns,637.1
+mipg,bench_lanes,4
+mipg,bench_quarter_end_ns,11625.8
+mipg,bench_quarter_start_ns,169.6
+mipg,bench_quarter_tile_cycles,1032.8
+mipg,bench_regions_7711_interval_1,261
+mipg,bench_regions_7711_interval_2,261
+mipg,bench_regions_7711_interval_3,261
+mipg,bench_regions_7711_interval_4,261
+mipg,bench_regions_7711_interval_5,261
+mipg,bench_regions_7711_interval_6,261
+mipg,bench_regions_7711_interval_7,261
+mipg,bench_regions_7711_tile_cycles,261
+mipg,bench_tile_cycles,261
+mipg,bench_workload_end_ns,3325.8
+mipg,bench_workload_start_ns,233.3
+mipg,cell_area_um2,23798.7
+mipg,core_area_um2,80838.1
+mipg,die_area_um2,82105.2
+mipg,excepted_endpoints,1216
+mipg,exceptions,14
+mipg,hold_slack_ns,0.008053
+mipg,max_delays_ns,0.68
+mipg,period_ns,0.68
+mipg,power_mw,153.87
+mipg,setup_slack_ns,0.014201
+mipg,synth_cells,112513
+mipg,tile_interval_excess_cycles,-11
+mipg,timed_endpoints,122462
+mipg,wire_length_um,1.35585e+06
 mipg_enc,bench_checker_interval_1,261
 mipg_enc,bench_checker_interval_2,261
 mipg_enc,bench_checker_interval_3,261
