@@ -29,7 +29,7 @@ set core [at_mean_arrival clk]
 # Every port at 40% of the shift period, scan data included
 set block_inputs [get_ports {rst clk_en scan_in[*] in_valid in_tag[*] in_pair[*] in_half in_data[*] in_addr[*] in_id[*]
     wr_ready code_ready}]
-set block_outputs [get_ports {scan_out[*] in_ready wr_valid wr_addr[*] wr_data[*] code_valid code_id[*] code_value[*] idle}]
+set block_outputs [get_ports {scan_out[*] in_ready wr_valid wr_addr[*] wr_data[*] code_valid code_id[*] code_value[*] idle quiet}]
 set_input_delay {*}$core -max 4000 $block_inputs
 set_input_delay {*}$core -min 0 $block_inputs
 set_output_delay {*}$core -max 4000 $block_outputs

@@ -220,6 +220,8 @@ code_ready       in     1
 code_id          out    25
 code_value       out    4     1 to 8
 idle             out    1     nothing in assembly, in staging or queued
+quiet            out    1     no word, SRAM access, block or sector under way;
+                              blocks may wait in assembly for their next word
 ================ ====== ===== ==================================================
 
 The identifier's fields are in the specification (Block identifiers).
@@ -256,12 +258,14 @@ u_icg_dec     every mipg_dec          unit_wake, busy or dq_push0/dq_push1 of a 
 u_icg_tfc     mipg_tbuf, mipg_flt,    unit_wake, busy of any of the three, or tb_due of a
               mipg_csc                decoder
 u_icg_omd     mipg_omd                unit_wake, busy, or a code in either code skid buffer
-clk_en        mipg_enc (each)         the encoder not idle, or a word in the cascade's output
+clk_en        mipg_enc (each)         the encoder not quiet, or a word in the cascade's output
                                       register or in the encoder's input skid buffer
 u_icg_port    data registers of the   core_busy or rst
               memory-port skid
-              buffers and port
-              registers
+              buffers, the port
+              registers and the skid
+              buffers to and from
+              the encoders
 ============= ======================= =========================================================
 
 The units report their activity:
@@ -290,5 +294,9 @@ queue.
 The memory ports carry traffic only while a job runs, and the data
 registers of their skid buffers and port registers load only on a
 transfer, so they sit behind u_icg_port (the data_clk of mipg_skid and
-mipg_arb). Every valid and ready of the ports stays on the free clock, so
+mipg_arb). The skid buffers that carry words to the encoders and codes
+from them do the same. An encoder that holds blocks in assembly but has
+nothing else under way is quiet, and its gate closes until the next word
+for it arrives. Quiet waits for idle to settle, so a closed gate never
+holds a stale idle. Every valid and ready of the ports stays on the free clock, so
 the ports keep their timing in reset.

@@ -129,6 +129,8 @@ module mipg #(
   wire            rq_walk_done;
   wire            enc_idle_l1;
   wire            enc_idle_l23;
+  wire            enc_quiet_l1;
+  wire            enc_quiet_l23;
   wire            omd_done;
   wire            ports_empty;
   wire [NDEC-1:0] dec_err;
@@ -207,12 +209,12 @@ module mipg #(
     .gclk    (gclk_omd)
   );
 
-  // Memory-port data registers
-  // The data halves of the port skid buffers and the port registers load
-  // only on a transfer, and the memory ports carry traffic only while the
-  // core is busy with a job. Their clock is therefore gated by core_busy.
-  // Every valid and ready stays on the free clock, so that the ports keep
-  // their timing in reset.
+  // Memory-port and encoder-link data registers
+  // The data halves of the port skid buffers, the port registers and the
+  // skid buffers towards and from the encoders load only on a transfer, and
+  // all of them carry traffic only while the core is busy with a job. Their
+  // clock is therefore gated by core_busy. Every valid and ready stays on
+  // the free clock, so that the ports keep their timing in reset.
   reg  port_clk_en;
   wire gclk_port;
 
@@ -533,11 +535,12 @@ module mipg #(
   );
 
   // Encoder resets and gate enables, registered next to each partition
-  // clk_en is set while the encoder is not idle or a word for it waits in
-  // the cascade's output register or the skid buffer. The partition
-  // registers clk_en once more ahead of its gate, so the top keeps a copy
-  // of that register (enc_l1_open) and the skid buffer hands a word over
-  // only while the copy is set.
+  // clk_en is set while the encoder has work under way (it is not quiet) or
+  // a word for it waits in the cascade's output register or the skid buffer.
+  // Blocks held in assembly need no clock until their next word arrives.
+  // The partition registers clk_en once more ahead of its gate, so the top
+  // keeps a copy of that register (enc_l1_open) and the skid buffer hands a
+  // word over only while the copy is set.
   reg  enc_l1_rst;
   reg  enc_l23_rst;
   reg  enc_l1_clk_en;
@@ -550,8 +553,8 @@ module mipg #(
   always @(posedge clk) begin
     enc_l1_rst     <= rst;
     enc_l23_rst    <= rst;
-    enc_l1_clk_en  <= ~enc_idle_l1 | e1_valid | enc_l1_in_valid;
-    enc_l23_clk_en <= ~enc_idle_l23 | e23_valid | enc_l23_in_valid;
+    enc_l1_clk_en  <= ~enc_quiet_l1 | e1_valid | enc_l1_in_valid;
+    enc_l23_clk_en <= ~enc_quiet_l23 | e23_valid | enc_l23_in_valid;
     enc_l1_open    <= enc_l1_clk_en | enc_l1_rst;
     enc_l23_open   <= enc_l23_clk_en | enc_l23_rst;
   end
@@ -572,7 +575,7 @@ module mipg #(
     .WIDTH (322)
   ) u_e1_skid (
     .clk       (clk),
-    .data_clk  (clk),
+    .data_clk  (gclk_port),
     .rst       (rst),
     .in_valid  (e1_valid),
     .in_ready  (e1_ready),
@@ -605,7 +608,8 @@ module mipg #(
     .code_ready (enc_l1_code_ready),
     .code_id    (enc_l1_code_id),
     .code_value (enc_l1_code_value),
-    .idle       (enc_idle_l1)
+    .idle       (enc_idle_l1),
+    .quiet      (enc_quiet_l1)
   );
 
   // Level N+2 and N+3 encoder
@@ -624,7 +628,7 @@ module mipg #(
     .WIDTH (322)
   ) u_e23_skid (
     .clk       (clk),
-    .data_clk  (clk),
+    .data_clk  (gclk_port),
     .rst       (rst),
     .in_valid  (e23_valid),
     .in_ready  (e23_ready),
@@ -657,7 +661,8 @@ module mipg #(
     .code_ready (enc_l23_code_ready),
     .code_id    (enc_l23_code_id),
     .code_value (enc_l23_code_value),
-    .idle       (enc_idle_l23)
+    .idle       (enc_idle_l23),
+    .quiet      (enc_quiet_l23)
   );
 
   // Code streams into the output metadata unit
@@ -672,7 +677,7 @@ module mipg #(
     .WIDTH (29)
   ) u_code_l1_skid (
     .clk       (clk),
-    .data_clk  (clk),
+    .data_clk  (gclk_port),
     .rst       (rst),
     .in_valid  (enc_l1_code_valid),
     .in_ready  (enc_l1_code_ready),
@@ -686,7 +691,7 @@ module mipg #(
     .WIDTH (29)
   ) u_code_l23_skid (
     .clk       (clk),
-    .data_clk  (clk),
+    .data_clk  (gclk_port),
     .rst       (rst),
     .in_valid  (enc_l23_code_valid),
     .in_ready  (enc_l23_code_ready),

@@ -25,7 +25,8 @@ module mipg_enc (
   input  wire         code_ready,
   output wire [24:0]  code_id,
   output wire [3:0]   code_value,
-  output wire         idle
+  output wire         idle,
+  output wire         quiet
 );
 
   wire gclk;
@@ -69,6 +70,7 @@ module mipg_enc (
   wire [34:0]  open_addr;
   wire [24:0]  open_id;
   wire         front_empty;
+  wire         front_quiet;
   wire         taking;
 
   mipg_enc_front u_front (
@@ -101,6 +103,7 @@ module mipg_enc (
     .open_addr     (open_addr),
     .open_id       (open_id),
     .front_empty   (front_empty),
+    .front_quiet   (front_quiet),
     .taking        (taking)
   );
 
@@ -240,5 +243,20 @@ module mipg_enc (
   end
 
   assign idle = idle_q;
+
+  // Quiet: no work under way, though blocks may be held in assembly. The
+  // top closes the gate on it until the next word arrives. It waits for
+  // idle to settle, so that a gate closed here never hides a change of idle.
+  reg quiet_q;
+
+  always @(posedge gclk) begin
+    if (rst) begin
+      quiet_q <= 1'b0;
+    end else begin
+      quiet_q <= front_quiet & ~taking & range_empty & pack_empty & out_empty & (idle_q | ~front_empty);
+    end
+  end
+
+  assign quiet = quiet_q;
 
 endmodule

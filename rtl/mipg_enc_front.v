@@ -37,6 +37,7 @@ module mipg_enc_front (
   output wire [24:0]  open_id,
 
   output wire         front_empty,
+  output wire         front_quiet,
   output wire         taking
 );
 
@@ -186,6 +187,10 @@ module mipg_enc_front (
   end
 
   assign front_empty = ~head_valid & ~skid_valid & (&slot_free);
+
+  // Blocks in assembly wait for words from outside, so the front has
+  // nothing to do once no word and no SRAM access is under way.
+  assign front_quiet = ~head_valid & ~skid_valid & ~(|pending) & ~(|stage_ce);
 
   // staging SRAM inputs
   wire [5:0] write_addr;

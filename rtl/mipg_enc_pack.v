@@ -368,6 +368,6 @@ module mipg_enc_pack (
     end
   end
 
-  assign pack_empty = ~read_now & ~read_data & (pair_rows == 2'd0) & ~sq_valid & ~row_valid;
+  assign pack_empty = ~have_block & ~read_now & ~read_data & (pair_rows == 2'd0) & ~sq_valid & ~row_valid;
 
 endmodule
