@@ -57,3 +57,21 @@ vsim-%: $(VSIM_BIN)
 	  grep '^BENCH' $(SIM_DIR)/vsim.$*.log; cat $(SIM_DIR)/vsim.$*.time; grep -q '^BENCH PASS' $(SIM_DIR)/vsim.$*.log
 
 vsim: $(addprefix vsim-,$(SIM_RUNS))
+
+# Unit benches in the simulator. A bench prints BENCH PASS or BENCH FAIL,
+# and the simulator exits with 0 either way, so the line is what counts.
+UNIT_DIR     ?= build/unit
+UNIT_BENCHES  = mipg_back mipg_ctl mipg_dec mipg_enc mipg_enc_gate mipg_lane mipg_omd mipg_rq
+UNIT_FILE_mipg_enc_gate = mipg_enc
+UNIT_ARGS_mipg_enc_gate = +top_gate
+
+$(UNIT_DIR):
+	mkdir -p $@
+
+unit-%: | $(UNIT_DIR)
+	file=$(or $(UNIT_FILE_$*),$*); \
+	  poppy sim -F tests/unit/$$file.f --top $${file}_tb --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	  --cache $(UNIT_DIR)/poppy_$* --seed 1 $(UNIT_ARGS_$*) > $(UNIT_DIR)/$*.log 2>&1; \
+	  grep '^BENCH' $(UNIT_DIR)/$*.log; grep -q '^BENCH PASS' $(UNIT_DIR)/$*.log
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
