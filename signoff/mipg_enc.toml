@@ -40,6 +40,14 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# The partition's own bench, once with its gate held open and once with the
+# gate driven as the top drives it. It reaches the output queue and the
+# input skid buffer under back-pressure that no run of the top reaches.
+[[extra_bench]]
+top = "mipg_enc_tb"
+files = ["tests/unit/mipg_enc_tb.sv"]
+plusargs = ["+seed=1", "+top_gate"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mipg_enc_func.sdc"]

@@ -9,6 +9,9 @@ module mipg_enc_tb;
   localparam TOTAL_BLOCKS = STREAM_BLOCKS + RAW_BLOCKS + RANDOM_BLOCKS;
   localparam MAX_WORDS = TOTAL_BLOCKS * 8;
   localparam WATCHDOG = 120000;
+  localparam GATE_WATCHDOG = 600000;
+  localparam CODE_LATENCY = 4000;
+  localparam DRAIN_LIMIT = 2000;
 
   // Block kinds drawn by the generator
   localparam KIND_FLAT = 0;
@@ -41,6 +44,7 @@ module mipg_enc_tb;
   logic [24:0]  code_id;
   logic [3:0]   code_value;
   logic         idle;
+  logic         quiet;
   logic [1:0]   scan_out;
 
   mipg_enc dut (
@@ -66,7 +70,8 @@ module mipg_enc_tb;
     .code_ready (code_ready),
     .code_id    (code_id),
     .code_value (code_value),
-    .idle       (idle)
+    .idle       (idle),
+    .quiet      (quiet)
   );
 
   initial begin
@@ -78,6 +83,28 @@ module mipg_enc_tb;
   always begin
     #(period_ns / 2.0);
     clk = ~clk;
+  end
+
+  // Gate enable as the top drives it
+  // With +top_gate, clk_en is set after a cycle in which the encoder is not
+  // quiet or a word is offered, and gate_open copies the partition's own
+  // register ahead of its gate. A word is handed over only while gate_open
+  // is set, as the top's skid buffer does.
+  bit   top_gate = 1'b0;
+  logic gate_open = 1'b1;
+
+  initial begin
+    top_gate = $test$plusargs("top_gate");
+    if (top_gate) begin
+      $display("clk_en driven as in the top");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (top_gate) begin
+      clk_en <= ~quiet | in_valid;
+      gate_open <= clk_en | rst;
+    end
   end
 
   // Blocks
@@ -109,6 +136,19 @@ module mipg_enc_tb;
   int wr_ready_pct = 100;
   int code_ready_pct = 100;
   int gap_pct = 0;
+
+  // Gaps of up to about 300 cycles after a word, with +top_gate
+  bit long_gaps = 1'b0;
+  int gap_left = 0;
+
+  // Gate figures and the code latency of each block
+  int closed_cycles = 0;
+  int closed_held_cycles = 0;
+  int gate_closings = 0;
+  bit gate_was_open = 1'b1;
+  int words_in [0:TOTAL_BLOCKS-1];
+  int complete_at [0:TOTAL_BLOCKS-1];
+  bit stuck = 1'b0;
 
   task automatic fail(input string what);
     errors = errors + 1;
@@ -417,6 +457,11 @@ module mipg_enc_tb;
     if (!rst) begin
       // transfers of the last rising edge
       if (word_moving) begin
+        b = word_block[next_word];
+        words_in[b] = words_in[b] + 1;
+        if (words_in[b] == 8) begin
+          complete_at[b] = cycle;
+        end
         words_sent = words_sent + 1;
         next_word = next_word + 1;
       end
@@ -436,6 +481,42 @@ module mipg_enc_tb;
         fail("idle unknown");
       end
 
+      // quiet never with an offer out
+      if (quiet !== 1'b0 && quiet !== 1'b1) begin
+        fail("quiet unknown");
+      end
+      if (quiet === 1'b1 && (wr_valid === 1'b1 || code_valid === 1'b1)) begin
+        fail("quiet with a sector or code offered");
+      end
+
+      // A closed gate holds only blocks in assembly, and idle must already
+      // say whether there are any.
+      if (top_gate && gate_open !== 1'b1) begin
+        closed_cycles = closed_cycles + 1;
+        if (words_sent != 8 * codes_seen) begin
+          closed_held_cycles = closed_held_cycles + 1;
+        end
+        if (gate_was_open) begin
+          gate_closings = gate_closings + 1;
+        end
+        if (idle !== (words_sent == 8 * codes_seen)) begin
+          $sformat(what, "gate closed with idle %b, %0d words taken and %0d codes returned", idle, words_sent, codes_seen);
+          fail(what);
+        end
+      end
+      gate_was_open = (gate_open === 1'b1);
+
+      // every complete block returns its code in bounded time
+      if (cycle % 256 == 0) begin
+        for (b = 0; b < TOTAL_BLOCKS; b = b + 1) begin
+          if (words_in[b] == 8 && !coded[b] && cycle - complete_at[b] > CODE_LATENCY && !stuck) begin
+            $sformat(what, "hang: block %0d has no code %0d cycles after its last word (quiet %b, clk_en %b)", b, cycle - complete_at[b], quiet, clk_en);
+            fail(what);
+            stuck = 1'b1;
+          end
+        end
+      end
+
       // a held offer keeps its payload
       if (sector_held && (wr_valid !== 1'b1 || wr_addr !== held_addr || wr_data !== held_data)) begin
         fail("write offer changed before it was taken");
@@ -446,7 +527,10 @@ module mipg_enc_tb;
 
       // next word, once the last one has gone
       if (!in_valid || word_moving) begin
-        if (next_word < words_allowed && draw(100) >= gap_pct) begin
+        if (gap_left > 0) begin
+          gap_left = gap_left - 1;
+          in_valid = 1'b0;
+        end else if (next_word < words_allowed && draw(100) >= gap_pct) begin
           b = word_block[next_word];
           in_valid = 1'b1;
           in_tag = 3'(word_tag[next_word]);
@@ -459,11 +543,14 @@ module mipg_enc_tb;
             in_addr = address_of(b);
             in_id = id_of(b);
           end
+          if (long_gaps && draw(4) == 0) begin
+            gap_left = draw(301);
+          end
         end else begin
           in_valid = 1'b0;
         end
       end
-      word_moving = in_valid && in_ready;
+      word_moving = in_valid && in_ready && gate_open;
       if (count_stalls && in_valid && !in_ready) begin
         stalls = stalls + 1;
       end
@@ -531,8 +618,17 @@ module mipg_enc_tb;
     return first;
   endfunction
 
-  task automatic run_until_done(input int target_codes);
+  task automatic run_until_done(input int target_codes, input int limit);
+    int start;
+    string what;
+    start = cycle;
     while (codes_seen < target_codes || idle !== 1'b1) begin
+      if (cycle - start > limit) begin
+        $sformat(what, "hang: %0d of %0d codes and idle %b after %0d cycles (quiet %b, clk_en %b)", codes_seen, target_codes, idle, limit, quiet, clk_en);
+        fail(what);
+        stuck = 1'b1;
+        return;
+      end
       @(negedge clk);
     end
   endtask
@@ -549,6 +645,8 @@ module mipg_enc_tb;
     for (b = 0; b < TOTAL_BLOCKS; b = b + 1) begin
       written[b] = 8'd0;
       coded[b] = 1'b0;
+      words_in[b] = 0;
+      complete_at[b] = 0;
       block_started[b] = 1'b0;
     end
 
@@ -574,23 +672,28 @@ module mipg_enc_tb;
     phase_start = cycle;
     count_stalls = 1'b1;
     words_allowed = STREAM_BLOCKS * 8;
-    run_until_done(STREAM_BLOCKS);
+    run_until_done(STREAM_BLOCKS, 8 * STREAM_BLOCKS + DRAIN_LIMIT);
     count_stalls = 1'b0;
     $display("stream: %0d blocks in %0d cycles, %0d stall cycles", STREAM_BLOCKS, cycle - phase_start, stalls);
     if (stalls != 0) fail("input stalled in the full-rate stream");
     if (cycle - phase_start > 8 * STREAM_BLOCKS + 40) fail("full-rate stream too slow");
 
-    // Gated clock while idle
-    clk_en = 1'b0;
-    repeat (20) @(negedge clk);
-    clk_en = 1'b1;
-    repeat (2) @(negedge clk);
+    // Gated clock while idle, which the top's enable does by itself
+    if (!top_gate) begin
+      clk_en = 1'b0;
+      repeat (20) @(negedge clk);
+      clk_en = 1'b1;
+      repeat (2) @(negedge clk);
+    end else begin
+      repeat (20) @(negedge clk);
+      if (clk_en !== 1'b0 || gate_open !== 1'b0) fail("gate still open 20 cycles after the stream");
+    end
 
     // All raw: eight sectors a block at one a cycle
     phase_start = cycle;
     count_stalls = 1'b1;
     words_allowed = (STREAM_BLOCKS + RAW_BLOCKS) * 8;
-    run_until_done(STREAM_BLOCKS + RAW_BLOCKS);
+    run_until_done(STREAM_BLOCKS + RAW_BLOCKS, 8 * RAW_BLOCKS + DRAIN_LIMIT);
     count_stalls = 1'b0;
     $display("raw stream: %0d blocks in %0d cycles, %0d stall cycles", RAW_BLOCKS, cycle - phase_start, stalls);
     if (stalls != 0) fail("input stalled in the raw stream");
@@ -598,7 +701,7 @@ module mipg_enc_tb;
 
     // Random traffic with back-pressure on both outputs
     words_allowed = words_planned;
-    for (i = 0; codes_seen < TOTAL_BLOCKS; i = i + 1) begin
+    for (i = 0; codes_seen < TOTAL_BLOCKS && !stuck; i = i + 1) begin
       case (draw(6))
         0: begin
           wr_ready_pct = 0;
@@ -621,17 +724,30 @@ module mipg_enc_tb;
           code_ready_pct = 100;
         end
       endcase
-      gap_pct = (draw(3) == 0) ? 40 : 0;
+      gap_pct = (draw(3) == 0 && !top_gate) ? 40 : 0;
+
+      // Dense stretches keep the input skid buffer and every slot in use
+      // between the gaps that let the gate close.
+      long_gaps = top_gate && draw(2) == 0;
       repeat (20 + draw(200)) @(negedge clk);
     end
     wr_ready_pct = 100;
     code_ready_pct = 100;
-    run_until_done(TOTAL_BLOCKS);
+    if (!stuck) begin
+      run_until_done(TOTAL_BLOCKS, DRAIN_LIMIT);
+    end
 
     if (sectors_seen == 0) fail("no sectors written");
     if (scan_out !== 2'b00) fail("scan_out not tied low");
     $display("FIGURE cycles %0d", cycle);
     $display("%0d blocks, %0d sectors, %0d codes", TOTAL_BLOCKS, sectors_seen, codes_seen);
+    if (codes_seen != TOTAL_BLOCKS) fail("not every code returned");
+    if (top_gate) begin
+      $display("FIGURE gate_closings %0d", gate_closings);
+      $display("FIGURE gate_closed_cycles %0d", closed_cycles);
+      $display("FIGURE gate_closed_with_assembly_cycles %0d", closed_held_cycles);
+      if (closed_held_cycles == 0) fail("the gate never closed while blocks waited in assembly");
+    end
     finished = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -642,7 +758,7 @@ module mipg_enc_tb;
   end
 
   always @(negedge clk) begin
-    if (!finished && cycle > WATCHDOG) begin
+    if (!finished && cycle > (top_gate ? GATE_WATCHDOG : WATCHDOG)) begin
       $display("watchdog: %0d of %0d codes after %0d cycles", codes_seen, TOTAL_BLOCKS, cycle);
       $display("BENCH FAIL (watchdog)");
       $finish;
