@@ -141,13 +141,19 @@ the slices by the decoders (``g_dec[d]``) in the netlist, so the same script
 serves both values of LANES.
 
 The pass-through registers are held to two columns of 10.8 um, level with
-the pins: stage 1 (``u_pt.stage_*``) a quarter of the width in from the
-west edge and stage 2 (``u_pt.out_*``) a quarter in from the east edge. The
-legs from the pins have half a cycle each and the leg between the stages a
-whole one, so the legs are about 90, 180 and 90 um long. Other cells may
-share the columns. The columns first stood at the nearest edges of logic to
-a third of the width, which made the pin legs 135 um long and the middle
-one 81 um, and the pin legs missed setup by up to 16 ps at global route.
+the pins. The neighbour may drive new data on every cycle, valid or not,
+while the stages load only on a valid beat, so the leg from the west pins
+to stage 1 switches about twice as often as the others and is kept short.
+Stage 1 (``u_pt.stage_*``) stands in the first column of logic east of the
+tile buffer's western SRAMs, about 37 um from the edge, and stage 2
+(``u_pt.out_*``) a quarter of the width in from the east edge. The leg
+between the stages then has its whole cycle for about 235 um, and the leg
+to the east pins half a cycle for about 90 um. Other cells may share the
+columns. Until top-30, stage 1 stood a quarter of the width in from the
+west edge, which made the pin leg about 90 um long. The columns first
+stood at the nearest edges of logic to a third of the width, which made the
+pin legs 135 um long and the middle one 81 um, and the pin legs missed
+setup by up to 16 ps at global route.
 
 Macros are placed on a 2.16 um step in y, where the 0.27 um rows and the
 0.048 um M4 tracks of their pins meet, and on a 0.432 um step in x, rounded
@@ -227,13 +233,16 @@ their registers and some take their enable from a port. From the tree on,
 repair may move a gate on to SLVT or resize it.
 
 An SRAM needs 50 ps of hold on its inputs at every corner. Its clock
-therefore leads the registers that drive it by about 90 ps at SS. A lead
-built from cells shrinks to about half at FF, so 90 ps at SS leaves about
-45 ps there, and setup into the SRAM keeps over 300 ps. The clock pin is
-taken off before the tree is built. Afterwards the SRAM's clock gate is
-copied for it, with the same enable and test enable, and the copy is fed
-from the free tree at the latest net that still gives the lead. Buffers
-ahead of the copy take back what is too much. In the encoder:
+therefore leads the registers that drive it by at least 90 ps at SS and at
+least 45 ps at FF. A lead built from cells shrinks to about half at FF,
+but a branch with a long wire keeps its wire delay there while the
+registers' buffers speed up, so both corners are measured (on top-30 a
+branch with 85 ps of lead at SS had 18 ps at FF). Setup into the SRAM
+keeps over 300 ps. The clock pin is taken off before the tree is built.
+Afterwards the SRAM's clock gate is copied for it, with the same enable and
+test enable, and the copy is fed from the free tree at the latest net that
+still gives both leads. Buffers ahead of the copy take back what is too
+much at both corners. In the encoder:
 
 ==================== =========== ========= =========
 SRAM                 Registers   Lead SS   Lead FF

@@ -64,7 +64,9 @@ source flow/sram_branch.tcl
 # Repair against the tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 

@@ -50,7 +50,9 @@ if {$setup < 0 || $hold < 0} {
         repair_timing -setup -setup_margin 0
     }
     if {$hold < 0} {
+        unset_dont_use $hold_delay_cells
         repair_timing -hold -hold_margin -0.01
+        set_dont_use $hold_delay_cells
     }
     detailed_placement
     global_route -end_incremental

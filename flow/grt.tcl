@@ -38,7 +38,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build/grt/conge
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+set_dont_use $hold_delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt/congestion_final.rpt

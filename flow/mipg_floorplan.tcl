@@ -236,15 +236,21 @@ set_io_pin_constraint -mirrored_pins $pairs
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance 2 -min_distance_in_tracks
 
 # Pass-through registers
-# The legs from the pins have half a cycle each and the leg between the
-# stages a whole one, so stage 1 stands a quarter of the width in from the
-# west edge and stage 2 a quarter in from the east edge. Each stage is held
-# to a column in the logic between SRAM columns, level with the pins, which
-# other cells may share.
+# The neighbour may drive new data on every cycle, valid or not, while the
+# stages load only on a valid beat. The leg from the west pins to stage 1 is
+# therefore kept short, and stage 1 stands in the first column of logic
+# from the west edge, past the tile buffer's SRAMs there. Stage 2 stands
+# a quarter of the width in from the east edge, which leaves the leg between
+# the stages its whole cycle and the leg to the east pins half of one. Each
+# stage is held to a column in the logic between SRAM columns, level with
+# the pins, which other cells may share.
 proc column_at {x gaps width} {
     set best {}
     foreach gap $gaps {
         lassign $gap left right
+        if {$right - $left < $width} {
+            continue
+        }
         set column [expr {min(max($x - $width / 2, $left), $right - $width)}]
         set distance [expr {abs($column + $width / 2 - $x)}]
         if {![llength $best] || $distance < [lindex $best 0]} {
@@ -255,8 +261,8 @@ proc column_at {x gaps width} {
 }
 set low [expr {$core_bottom + $PASS_THROUGH_LOW}]
 set high [expr {$core_bottom + $PASS_THROUGH_HIGH}]
-foreach stage {stage out} quarter {1 3} {
-    set left [column_at [expr {$core_left + $quarter * $core_width / 4}] $gaps $PASS_THROUGH_COLUMN]
+foreach stage {stage out} place_at [list $PASS_THROUGH_STAGE1_AT $PASS_THROUGH_STAGE2_AT] {
+    set left [column_at [expr {$core_left + $place_at * $core_width}] $gaps $PASS_THROUGH_COLUMN]
     set region [odb::dbRegion_create $block pass_through_$stage]
     odb::dbBox_create $region [microns $left] [microns $low] [microns [expr {$left + $PASS_THROUGH_COLUMN}]] [microns $high]
     $region setRegionType INCLUSIVE

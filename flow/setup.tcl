@@ -56,5 +56,7 @@ set_thread_count 4
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFHQN* DFFL* DFFASR* DHL* DLL* ICG* *_ASAP7_75t_R]
 
 # Hold repair may use the delay cells. One of them stands in for three or
-# four buffers at FF, where the top's hold misses are.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
+# four buffers at FF, where the top's hold misses are. They are allowed
+# only around hold repair: left to setup repair and repair_design, they
+# went into the pass-through's long legs as slow buffers (top-31, placed).
+set hold_delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]

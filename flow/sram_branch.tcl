@@ -1,10 +1,13 @@
 # SRAM clock branches
 #
 # An SRAM's inputs need about 50 ps of hold at every corner, and a lead
-# built from buffers shrinks at FF. Each SRAM is therefore clocked
-# SRAM_CLOCK_LEAD before the mean arrival at the registers that drive it
-# (about 90 ps at SS, which leaves at least 40 ps at FF), from the tree net
-# whose arrival comes closest.
+# built from buffers shrinks at FF. Each SRAM is therefore clocked at least
+# SRAM_CLOCK_LEAD before the mean arrival at the registers that drive it at
+# SS (about 90 ps) and at least SRAM_CLOCK_LEAD_FAST before it at FF, from
+# the tree net whose arrival comes closest. Both corners are measured,
+# because a branch with a long wire keeps its wire delay at FF while the
+# registers' buffers speed up: on top-30 a branch with 85 ps of lead at SS
+# had 18 ps at FF.
 #
 # Where the SRAM sits behind a clock gate, the tree below the gate is too
 # short for that lead, so the gate is copied for the SRAM, with the same
@@ -76,16 +79,17 @@ proc tree_top {net} {
     }
 }
 
-# Arrival of a clock net at its driver, in ps at the slow corner
-proc net_arrival {net} {
+# Arrival of a clock net at its driver, in ps, at the slow corner
+# (arrival_max_rise) or the fast one (arrival_min_rise)
+proc net_arrival {net {property arrival_max_rise}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set inst [$iterm getInst]
-            return [get_property [get_pins [pin_pattern [$inst getName]/[[$iterm getMTerm] getName]]] arrival_max_rise]
+            return [get_property [get_pins [pin_pattern [$inst getName]/[[$iterm getMTerm] getName]]] $property]
         }
     }
     foreach bterm [$net getBTerms] {
-        return [get_property [get_ports [$bterm getName]] arrival_max_rise]
+        return [get_property [get_ports [$bterm getName]] $property]
     }
     return ""
 }
@@ -142,6 +146,8 @@ foreach entry $sram_clocks {
     set registers [driver_registers $inst_name]
     set mean [mean_arrival $registers arrival_max_rise]
     set target [expr {$mean - $SRAM_CLOCK_LEAD}]
+    set mean_fast [mean_arrival $registers arrival_min_rise]
+    set target_fast [expr {$mean_fast - $SRAM_CLOCK_LEAD_FAST}]
     lassign [pin_xy $pin] pin_x pin_y
 
     # The branch's cell: a copy of the clock gate that drove the SRAM, or a
@@ -160,12 +166,14 @@ foreach entry $sram_clocks {
         set input [$cell findITerm CLK]
         set output [$cell findITerm GCLK]
         set cell_delay 40.0
+        set cell_delay_fast 20.0
     } else {
         set nets [tree_nets $root]
         set cell [odb::dbInst_create $block $sram_buffer_cell sram_clock_buffer_[incr made]]
         set input [$cell findITerm A]
         set output [$cell findITerm Y]
         set cell_delay 25.0
+        set cell_delay_fast 12.0
     }
     set branch [odb::dbNet_create $block sram_clock_net_$made]
     $branch setSigType CLOCK
@@ -181,6 +189,7 @@ foreach entry $sram_clocks {
     $input connect $tap_net
     set input [$tap findITerm A]
     set cell_delay [expr {$cell_delay + 30.0}]
+    set cell_delay_fast [expr {$cell_delay_fast + 15.0}]
     $tap setLocation $pin_x $pin_y
     $tap setPlacementStatus PLACED
 
@@ -192,20 +201,23 @@ foreach entry $sram_clocks {
         set arrival [net_arrival $net]
         if {$arrival ne ""} {
             lassign [driver_xy $net] x y
-            lappend candidates [list $net $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+            lappend candidates [list $net $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] \
+                [net_arrival $net arrival_min_rise]]
         }
     }
 
-    # The cell's own delay is first guessed and then measured, and the
-    # choice is made again with the measured value. The latest net that
-    # still gives the full lead is taken, or else the earliest.
+    # The branch's own delay is first guessed and then measured, and the
+    # choice is made again with the measured values. The latest net that
+    # still gives the full lead at both corners is taken, or else the
+    # earliest.
     for {set round 0} {$round < 5} {incr round} {
         set best ""
         set best_arrival -1e9
         set earliest ""
         foreach candidate $candidates {
-            lassign $candidate net arrival distance
-            if {$arrival + $cell_delay <= $target && $arrival > $best_arrival} {
+            lassign $candidate net arrival distance arrival_fast
+            if {$arrival + $cell_delay <= $target && $arrival_fast + $cell_delay_fast <= $target_fast &&
+                    $arrival > $best_arrival} {
                 set best $candidate
                 set best_arrival $arrival
             }
@@ -216,7 +228,7 @@ foreach entry $sram_clocks {
         if {$best eq ""} {
             set best $earliest
         }
-        lassign $best net arrival distance
+        lassign $best net arrival distance arrival_fast
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
@@ -227,22 +239,27 @@ foreach entry $sram_clocks {
         detailed_placement
         estimate_parasitics -placement
         set sram_arrival [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_max_rise]
+        set sram_fast [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_min_rise]
         set cell_delay [expr {$sram_arrival - $arrival}]
-        puts [format "sram branch: %s from %s at %.1f ps, target %.1f" $inst_name [$net getName] $sram_arrival $target]
-        if {$sram_arrival <= $target + 5.0} {
+        set cell_delay_fast [expr {$sram_fast - $arrival_fast}]
+        puts [format "sram branch: %s from %s at %.1f ps (FF %.1f), target %.1f (FF %.1f)" \
+            $inst_name [$net getName] $sram_arrival $sram_fast $target $target_fast]
+        if {$sram_arrival <= $target + 5.0 && $sram_fast <= $target_fast + 3.0} {
             break
         }
     }
 
-    # Delay buffers where even the latest net leaves too large a lead. They
-    # go ahead of the branch's cell, which alone drives the SRAM's clock pin
-    # of 25 fF.
+    # Delay buffers where even the latest net leaves too large a lead at
+    # both corners. They go ahead of the branch's cell, which alone drives
+    # the SRAM's clock pin of 25 fF. A buffer that takes the fast corner's
+    # lead below its target is taken out again.
     set delays 0
-    while {$target - $sram_arrival > 8.0 && $delays < 6} {
+    while {$target - $sram_arrival > 8.0 && $target_fast - $sram_fast > 4.0 && $delays < 6} {
         set delay [odb::dbInst_create $block $delay_buffer_cell sram_clock_delay_${made}_[incr delays]]
         set feed [odb::dbNet_create $block sram_clock_feed_${made}_$delays]
         $feed setSigType CLOCK
         set upstream [$input getNet]
+        set previous $input
         $input disconnect
         [$delay findITerm A] connect $upstream
         [$delay findITerm Y] connect $feed
@@ -254,10 +271,27 @@ foreach entry $sram_clocks {
         detailed_placement
         estimate_parasitics -placement
         set sram_arrival [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_max_rise]
-        puts [format "sram branch: %s with %d delay buffers at %.1f ps, target %.1f" $inst_name $delays $sram_arrival $target]
+        set sram_fast [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_min_rise]
+        puts [format "sram branch: %s with %d delay buffers at %.1f ps (FF %.1f), target %.1f (FF %.1f)" \
+            $inst_name $delays $sram_arrival $sram_fast $target $target_fast]
+        if {$sram_fast > $target_fast} {
+            [$delay findITerm A] disconnect
+            [$delay findITerm Y] disconnect
+            $previous disconnect
+            $previous connect $upstream
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $feed
+            set input $previous
+            incr delays -1
+            detailed_placement
+            estimate_parasitics -placement
+            set sram_arrival [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_max_rise]
+            set sram_fast [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_min_rise]
+            break
+        }
     }
     global_connect
     lappend sram_branches [list $inst_name $registers]
-    puts [format "sram branch: %s by %s from %s (%.1f ps), %d delay buffers, lead %.1f ps at the slow corner" \
-        $inst_name [$cell getName] [$net getName] $arrival $delays [expr {$mean - $sram_arrival}]]
+    puts [format "sram branch: %s by %s from %s (%.1f ps), %d delay buffers, lead %.1f ps at SS and %.1f ps at FF" \
+        $inst_name [$cell getName] [$net getName] $arrival $delays [expr {$mean - $sram_arrival}] [expr {$mean_fast - $sram_fast}]]
 }
