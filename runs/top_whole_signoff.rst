@@ -103,3 +103,29 @@ had passed on that file (``$build/mipg_enc/final/mipg_enc.gds`` in both
 configurations), which was written at 02:17 and read from 02:20 on, and
 has not changed since. ``--only levels`` afterwards failed the same way.
 The cause is not found yet, and the check stays open in the open items.
+
+Levels: the encoder's run had no record of its GDS
+--------------------------------------------------
+
+The report of a run lists the files that it read with their hashes. The
+encoder's report of enc-14 listed the RTL, the bench, the constraints and
+the design file, but none of the layout files, and the top's levels check
+looks for the encoder's GDS among them. The build folder was a symbolic
+link from ``build/`` to a folder outside the checkout. An encoder run with
+``--only lvs`` on a copy of the same build in a plain folder of the
+checkout listed the DEF and the GDS with their hashes, so the command
+records only files whose real path lies inside the checkout.
+
+We mounted the build folder on ``build/`` instead (``mount --bind``), so
+that the real paths lie inside the checkout, and ran the encoder's whole
+sign-off again on the same, unchanged build (enc-signoff-6):
+
+.. code-block:: text
+
+   SIGNOFF PASS mipg_enc: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its report now lists ``build/mipg_enc/final/mipg_enc.gds``, ``.def`` and
+the synthesized netlist. ``signoff run signoff/mipg.toml --only levels``
+then passed the encoder and failed only on the open-items row for levels,
+which had nothing left to hold, so the row was removed. The README states
+that ``build/`` must be a folder of the checkout or mounted there.
