@@ -82,7 +82,7 @@ The figure is the area of the standard cells, taps included, and of the
 SRAMs over the top's core area, where each partition instance counts with
 its own cells and SRAMs rather than its outline. The floorplan sizes the
 core at 62%, and its height is rounded up to the 2.16 um macro step, which
-can take the figure down to about 60.8%. We allow 1.5 points either side of
+can take the figure down to about 60.8%. The check allows 1.5 points either side of
 62%. ``make utilization`` measures the first placement, where the
 specification places the sizing rule, and ``floorplan-check`` measures the
 floorplan with every flop at the area of its scan twin.
@@ -216,7 +216,7 @@ top, first scan flop's ``SE`` tied low     chain 5, 6,491 unknown bits of
 A tied ``SE`` leaves the netlist whole for the trace, so only the shift can
 find it.
 
-We ran ``scan-shift`` on the routed netlists of run top-30 (the encoder of
+``scan-shift`` ran on the routed netlists of run top-30 (the encoder of
 enc-14 under both instances). Both levels passed:
 
 ========= ======== ============== ============ =====

@@ -65,8 +65,10 @@ mipg             362.016 x 226.800       82,105               top-30
 mipg_enc         119.880 x 98.280        11,782               top-30
 ================ ======================= ==================== ==========
 
-The top's core is 359.856 x 224.640 um (80,838 um2), and the first
-placement of top-30 holds 62.7% of it over all levels. The floorplan
+The top's core is 359.856 x 224.640 um (80,838 um2). One RTL change
+followed the freeze, at commit 31270b0, for the quarter-load miss of the
+power check; the outline was held, and the first placement of top-35 on
+that RTL holds 63.2% of it over all levels (band 60.5% to 63.5%). The floorplan
 scripts still derive the outline from the netlist, so the frozen RTL
 gives it back exactly.
 

@@ -4,7 +4,7 @@ Encoder: outline
 At 62% utilization the encoder needs about 11,500 um2, and at the first
 height of 64.8 um it came out 177 um wide. Two of them then take 354 um of
 the north band, which leaves no room for the read port and the metadata
-SRAMs between them in a top of about 370 um. We raised the block's height
+SRAMs between them in a top of about 370 um. The block's height was raised
 to 97.2 um (360 rows), which makes it 118.4 um wide. The pair takes 237 um,
 and 133 um stay free in the middle of the north band.
 

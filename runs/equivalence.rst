@@ -1,7 +1,7 @@
 Equivalence of the netlists with the RTL
 ========================================
 
-We prove each level in two steps. The synthesized netlist is proved equal
+Each level is proved in two steps. The synthesized netlist is proved equal
 to the RTL, guided by the inner stages that synthesis now writes beside the
 netlist. The last netlist of the layout is then proved equal to the
 synthesized one, register by register, in functional mode: ``scan_en`` is

@@ -4,9 +4,9 @@ Power by unit at idle and quarter load
 The power check (``make power-loads``) on the routed top of top-19 and the
 encoder it was built on (enc-12) gave 59.1% of full-load standard-cell
 power at quarter load and 18.9% at idle, against the specification's
-limits of 40% and 15%. To see where the power goes, we read the same DEFs,
-extracted SPEF and activity files (``build/own/power_final``) again with
-``scripts/power_units.tcl``. It reads a level as the power check does and
+limits of 40% and 15%. To see where the power goes, the same DEFs,
+extracted SPEF and activity files (``build/own/power_final``) were read
+again with ``scripts/power_units.tcl``. It reads a level as the power check does and
 sums the power of every instance by unit and by group. All figures are at
 TT, 0.7 V and 25 C, in mW, with the SRAMs left out.
 
@@ -73,7 +73,7 @@ In the encoders the tree takes 3.74 mW at quarter load, 59% of
 Clock tree
 ----------
 
-We follow the tree from ``clk`` and ``hclk`` through buffers and clock
+The count follows the tree from ``clk`` and ``hclk`` through buffers and clock
 gates. The buffers with no gate above them run on every cycle:
 
 ========= ============= ============= ============== =============
@@ -110,8 +110,8 @@ the SRAMs take their enable from ``unit_en`` as well.
 
 On the free clock sit 1,162 gates, those of ``u_pt`` (185), the response
 skid buffer (176), the other skid buffers and port registers (665),
-``u_ctl`` and ``u_ahb`` (119), and the unit and SRAM gates. When we share
-each always-on buffer among the gates and registers below it, about 3.6 mW
+``u_ctl`` and ``u_ahb`` (119), and the unit and SRAM gates. With
+each always-on buffer shared among the gates and registers below it, about 3.6 mW
 of the 5.14 mW feeds the port skid buffers and port registers, 0.8 mW
 ``u_pt`` and 0.5 mW ``u_ctl`` and ``u_ahb``.
 
@@ -151,7 +151,7 @@ What would meet the limits
 --------------------------
 
 The savings below are estimates from these figures. Where a gate would
-close while its unit waits, we take the unit's busy share at quarter load
+close while its unit waits, the estimate takes the unit's busy share at quarter load
 from the activity of its own registers (decoders about 35%, filter and
 cascade about 45%, ``u_enc_l1`` 26% and ``u_enc_l23`` 74% by their
 ``idle`` outputs).
@@ -174,7 +174,7 @@ loads, and there mainly from its repair buffers.
 What was run
 ------------
 
-We ran one session for each level and each encoder instance, started as
+One session ran for each level and each encoder instance, started as
 the power check starts ``scripts/power.tcl`` and pinned to one core. Each
 session reads the three activity files in turn. The top's settings were:
 

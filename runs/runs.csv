@@ -88,3 +88,11 @@ top-30,mipg,4,final,9.5,0.0,8.6,,0,80838,,112525,sram_branches.rst
 enc-14,mipg_enc,,final,20.2,0.0,8.9,,0,11547,,20674,sram_branches.rst
 enc-signoff-5,mipg_enc,,signoff,24.3,0.0,8.5,,0,11547,,20674,top_whole_signoff.rst
 top-signoff-3,mipg,4,signoff,14.2,0.0,8.1,,0,80838,,112525,top_whole_signoff.rst
+enc-17,mipg_enc,,final,15.5,0.0,7.6,,0,11547,,20653,top_whole_signoff.rst
+top-34,mipg,4,place,-98.9,-214.6,9.3,,,80838,,112701,top_whole_signoff.rst
+top-34,mipg,4,cts,1.3,0.0,10.0,,,80838,,112701,top_whole_signoff.rst
+top-34,mipg,4,final,11.8,0.0,7.6,,0,80838,,112701,top_whole_signoff.rst
+enc-18,mipg_enc,,final,15.5,0.0,7.6,,0,11547,,20653,top_whole_signoff.rst
+top-35,mipg,4,final,11.8,0.0,7.6,,0,80838,,112701,top_whole_signoff.rst
+enc-signoff-9,mipg_enc,,signoff,21.5,0.0,7.5,,0,11547,,20653,top_whole_signoff.rst
+top-signoff-4,mipg,4,signoff,17.5,0.0,7.3,,0,80838,,112701,top_whole_signoff.rst

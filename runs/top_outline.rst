@@ -5,7 +5,7 @@ The top was sized at 62% on the synthesized cell area with scan twins, and
 the first placement then measured 66.0% over all levels (top-23, the flow
 of commit 33f20eb) against the 62% starting point of the specification.
 Placement adds port buffers, fanout buffers and timing repair, and the
-outline did not allow for them. We now size the top on the cell area that
+outline did not allow for them. The top is now sized on the cell area that
 the first placement is expected to hold, with a growth factor measured on
 these runs.
 

@@ -116,9 +116,9 @@ link from ``build/`` to a folder outside the checkout. An encoder run with
 checkout listed the DEF and the GDS with their hashes, so the command
 records only files whose real path lies inside the checkout.
 
-We mounted the build folder on ``build/`` instead (``mount --bind``), so
-that the real paths lie inside the checkout, and ran the encoder's whole
-sign-off again on the same, unchanged build (enc-signoff-6):
+The build folder was then mounted on ``build/`` instead (``mount --bind``),
+so that the real paths lie inside the checkout, and the encoder's whole
+sign-off ran again on the same, unchanged build (enc-signoff-6):
 
 .. code-block:: text
 
@@ -129,3 +129,79 @@ the synthesized netlist. ``signoff run signoff/mipg.toml --only levels``
 then passed the encoder and failed only on the open-items row for levels,
 which had nothing left to hold, so the row was removed. The README states
 that ``build/`` must be a folder of the checkout or mounted there.
+
+Whole sign-off of top-35
+------------------------
+
+The RTL of commit 31270b0 (the encoder's ``quiet`` output, which its gate
+now follows, and the encoder-link skid buffers' data registers behind the
+port gate) and the flow of commit fc2e62a (pass-through stage 1 next to
+its pins, SRAM leads held at both corners, delay cells only in hold
+repair) were laid out as enc-17 and top-34 on an earlier machine, and
+rebuilt from a clean build folder at commit 5003663 as enc-18 and top-35
+(``make enc-gds enc-abstract top-gds handoff``, four threads). Every
+figure of the flow came out equal to the earlier pair: encoder +15.5 ps
+setup and +7.6 ps hold, top +11.8 ps and +7.6 ps, no router marker.
+
+The encoder's whole run (enc-signoff-9, ``-j 8 --record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS mipg_enc: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with +21.5 ps of setup and +7.5 ps of hold. The top's whole run after it
+in the same build folder (top-signoff-4, ``-j 8 --record``, 4,408 s):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1098 s
+   PASS  slack        36 of 36 items passed, 1202 s
+   PASS  ir           2 of 2 items passed, 1462 s
+   PASS  drc          3 of 3 items passed, 2851 s
+           note: the deck ran on 171 of the die's 851 windows; --seed draws others
+           note: 178376 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  constrained  19 of 19 items passed, 3714 s
+   PASS  sdc          21 of 21 items passed, 3727 s
+   PASS  lvs          7 of 7 items passed, 3765 s
+   PASS  routing      6 of 6 items passed, 4408 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS mipg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst slack over all corners and modes was +17.5 ps of setup and
++7.3 ps of hold. Both runs' figures were written to ``runs/signoff.csv``.
+
+The project's own checks on the same build (enc-18, top-35):
+
+========================= =============================== ========
+Check                     Figure                          Verdict
+========================= =============================== ========
+power-loads               idle 17.0%, quarter 43.8%       FAIL
+                          (18.32 and 47.28 of 107.95 mW)
+xcheck                    687 checks, 0 unknown outputs   PASS
+gating                    99.7% of 39,147 flops           PASS
+vt-mix                    SLVT 9.0%                       PASS
+utilization               63.2% at the first placement    PASS
+floorplan-check           61.9% at the floorplan, 0       PASS
+                          faults
+scan-shift                18 chains, 4,370 cycles         PASS
+clock-report              58 SRAM hold buffers; port      PASS
+                          registers up to 31.1 ps from
+                          the mean at SS, 29.3 ps at FF
+flat-timing               +8.3 ps setup (SS), +7.6 ps     PASS
+                          hold (FF), every corner and
+                          mode met
+equivalence               both levels' final netlists     PASS
+========================= =============================== ========
+
+The power by unit at idle (``scripts/power_units.tcl`` on top-35) puts
+9.16 mW of the 17.96 mW in the top's repair buffers and 3.02 mW in
+``u_pt``; the nets that those buffers drive were not traced in this run.
+Idle rose from 15.9% on top-30 to 17.0%, and quarter load fell from 44.5%
+to 43.8%. This was the third change made for the power limits, and both
+stay open. The port registers' 31.1 ps at SS, against the 30 ps of the
+clock tree's target, is on the routed top with extracted SPEF; the flow
+read 17.3 ps after the tree on estimated wires. The SRAM leads after the
+tree are 42.0 to 56.4 ps at FF, all above 40 ps, and 84.8 to 133.1 ps at
+SS, against about 90 ps. These three stay in the open items with their
+figures.
