@@ -5,6 +5,32 @@ source flow/setup.tcl
 read_sdc constraints/${level}_flow.sdc
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# Pass-through wires
+# They run east and west on M4 and M6, and are priced on those layers. At
+# the average signal layer, with about twice the resistance, the top's
+# placement read -98.9 ps of setup (top-35), and +20.8 ps with the layers
+# set.
+if {$level eq "mipg"} {
+    set pass_through_nets {}
+    foreach port [get_ports {pt_in_* pt_out_*}] {
+        lappend pass_through_nets [get_name [get_nets -of_objects $port]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^u_pt\.(stage|out)_} [$inst getName]]} {
+            continue
+        }
+        foreach term {D QN} {
+            set iterm [$inst findITerm $term]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend pass_through_nets [[$iterm getNet] getName]
+            }
+        }
+    }
+    set pass_through_nets [lsort -unique $pass_through_nets]
+    puts "pass-through nets: [llength $pass_through_nets]"
+    set_net_routing -layers $PASS_THROUGH_LAYERS [get_nets [lmap name $pass_through_nets { string map {[ \\[ ] \\]} $name }]]
+}
+
 # First pass on wire length alone, for the chains
 global_placement -density $PLACE_DENSITY
 source flow/stitch.tcl
@@ -14,7 +40,11 @@ if {!$DONT_BUFFER_PORTS} {
 }
 
 # Timing-driven placement from there
-global_placement -skip_initial_place -timing_driven -routability_driven -density $PLACE_DENSITY
+# The placer's own repair passes put 25,121 buffers into the top, 13 of
+# them on one pass-through bit that ended with 258 ps of setup slack, so
+# repair is left to the steps after it.
+global_placement -skip_initial_place -timing_driven -routability_driven -density $PLACE_DENSITY \
+    -keep_resize_below_overflow 0
 
 # Repair on placed wires, against ideal clocks
 estimate_parasitics -placement

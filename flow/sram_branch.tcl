@@ -2,17 +2,17 @@
 #
 # An SRAM's inputs need about 50 ps of hold at every corner, and a lead
 # built from buffers shrinks at FF. Each SRAM is therefore clocked at least
-# SRAM_CLOCK_LEAD before the mean arrival at the registers that drive it at
-# SS (about 90 ps) and at least SRAM_CLOCK_LEAD_FAST before it at FF, from
-# the tree net whose arrival comes closest. Both corners are measured,
+# SRAM_CLOCK_LEAD_FAST before the mean arrival at the registers that drive
+# it at FF, and as near SRAM_CLOCK_LEAD (90 ps) before it at SS as the tree
+# nets and delay buffers allow. Both corners are measured,
 # because a branch with a long wire keeps its wire delay at FF while the
 # registers' buffers speed up: on top-30 a branch with 85 ps of lead at SS
 # had 18 ps at FF.
 #
 # Where the SRAM sits behind a clock gate, the tree below the gate is too
 # short for that lead, so the gate is copied for the SRAM, with the same
-# enables, and the copy is fed from the free tree above. Buffers after the
-# branch's cell take back a lead that comes out too large.
+# enables, and the copy is fed from the free tree above. Delay buffers
+# ahead of the branch's cell take back a lead that comes out too large.
 #
 # The branch's cell stands at the SRAM, and a buffer at the tree net that
 # feeds it drives the wire between them, with any delay buffers beside it.
@@ -137,6 +137,45 @@ proc clone_name {name} {
     return clone_${copy}_$stem
 }
 
+# Feed of a branch: the tree net, then any delay buffers, then the tap.
+# The buffers of an earlier try are taken out first.
+proc sram_feed {tap made net count} {
+    set block [ord::get_db_block]
+    set cell [$::db findMaster $::SRAM_DELAY_BUFFER]
+    foreach inst [$block getInsts] {
+        if {[string match sram_clock_delay_${made}_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach old [$block getNets] {
+        if {[string match sram_clock_feed_${made}_* [$old getName]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+    set input [$tap findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    lassign [driver_xy $net] x y
+    set upstream $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set delay [odb::dbInst_create $block $cell sram_clock_delay_${made}_$index]
+        set feed [odb::dbNet_create $block sram_clock_feed_${made}_$index]
+        $feed setSigType CLOCK
+        [$delay findITerm A] connect $upstream
+        [$delay findITerm Y] connect $feed
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set upstream $feed
+    }
+    $input connect $upstream
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+    return $input
+}
+
 set sram_branches {}
 set made 0
 foreach entry $sram_clocks {
@@ -206,90 +245,83 @@ foreach entry $sram_clocks {
         }
     }
 
-    # The branch's own delay is first guessed and then measured, and the
-    # choice is made again with the measured values. The latest net that
-    # still gives the full lead at both corners is taken, or else the
-    # earliest.
-    for {set round 0} {$round < 5} {incr round} {
-        set best ""
-        set best_arrival -1e9
-        set earliest ""
+    # Choice of tree net and delay buffers
+    #
+    # The branch's arrival is predicted as the tree net's arrival, the
+    # cells' delay, the wire from the net's driver to the SRAM and the
+    # delay buffers. The wire keeps most of its delay at FF while the
+    # registers' tree speeds up, so a far net that gives 45 ps at FF gives
+    # far more than 90 at SS (top-35: 132 ps at SS for 48 at FF, from a net
+    # 260 um away). Of the pairs that keep the FF lead, the one whose SS
+    # lead comes nearest the target is built and measured, the cells' delay
+    # is corrected from the measurement, and the choice is made again.
+    set cell_slow [expr {$cell_delay - 20.0}]
+    set cell_fast [expr {$cell_delay_fast - 13.0}]
+    set trials {}
+    for {set round 0} {$round < 4} {incr round} {
+        set choice ""
+        set choice_cost 1e9
         foreach candidate $candidates {
             lassign $candidate net arrival distance arrival_fast
-            if {$arrival + $cell_delay <= $target && $arrival_fast + $cell_delay_fast <= $target_fast &&
-                    $arrival > $best_arrival} {
-                set best $candidate
-                set best_arrival $arrival
+            for {set count 0} {$count <= $SRAM_DELAY_BUFFERS} {incr count} {
+                set lead [expr {$mean - $arrival - $cell_slow - $SRAM_WIRE_DELAY * $distance - $count * $SRAM_DELAY_STEP}]
+                set lead_fast [expr {$mean_fast - $arrival_fast - $cell_fast - $SRAM_WIRE_DELAY_FAST * $distance \
+                    - $count * $SRAM_DELAY_STEP_FAST}]
+                if {$lead_fast >= $SRAM_CLOCK_LEAD_FAST} {
+                    set cost [expr {abs($lead - $SRAM_CLOCK_LEAD) + 2.0 * $count}]
+                } else {
+                    set cost [expr {1000.0 + $SRAM_CLOCK_LEAD_FAST - $lead_fast}]
+                }
+                if {$cost < $choice_cost} {
+                    set choice [list $candidate $count]
+                    set choice_cost $cost
+                }
             }
-            if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
-                set earliest $candidate
-            }
         }
-        if {$best eq ""} {
-            set best $earliest
+        if {[lsearch -exact [lmap trial $trials {lrange $trial 0 1}] $choice] >= 0} {
+            break
         }
-        lassign $best net arrival distance arrival_fast
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $net
-        lassign [driver_xy $net] tap_x tap_y
-        $tap setLocation $tap_x $tap_y
-        $tap setPlacementStatus PLACED
-        detailed_placement
-        estimate_parasitics -placement
+        lassign $choice candidate count
+        lassign $candidate net arrival distance arrival_fast
+        set input [sram_feed $tap $made $net $count]
         set sram_arrival [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_max_rise]
         set sram_fast [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_min_rise]
-        set cell_delay [expr {$sram_arrival - $arrival}]
-        set cell_delay_fast [expr {$sram_fast - $arrival_fast}]
-        puts [format "sram branch: %s from %s at %.1f ps (FF %.1f), target %.1f (FF %.1f)" \
-            $inst_name [$net getName] $sram_arrival $sram_fast $target $target_fast]
-        if {$sram_arrival <= $target + 5.0 && $sram_fast <= $target_fast + 3.0} {
+        set lead [expr {$mean - $sram_arrival}]
+        set lead_fast [expr {$mean_fast - $sram_fast}]
+        lappend trials [list $candidate $count $lead $lead_fast]
+        puts [format "sram branch: %s from %s (%.0f um) with %d delay buffers, lead %.1f ps at SS and %.1f ps at FF" \
+            $inst_name [$net getName] $distance $count $lead $lead_fast]
+        set cell_slow [expr {$sram_arrival - $arrival - $SRAM_WIRE_DELAY * $distance - $count * $SRAM_DELAY_STEP}]
+        set cell_fast [expr {$sram_fast - $arrival_fast - $SRAM_WIRE_DELAY_FAST * $distance \
+            - $count * $SRAM_DELAY_STEP_FAST}]
+        if {$lead_fast >= $SRAM_CLOCK_LEAD_FAST && abs($lead - $SRAM_CLOCK_LEAD) <= 6.0} {
             break
         }
     }
 
-    # Delay buffers where even the latest net leaves too large a lead at
-    # both corners. They go ahead of the branch's cell, which alone drives
-    # the SRAM's clock pin of 25 fF. A buffer that takes the fast corner's
-    # lead below its target is taken out again.
-    set delays 0
-    while {$target - $sram_arrival > 8.0 && $target_fast - $sram_fast > 4.0 && $delays < 6} {
-        set delay [odb::dbInst_create $block $delay_buffer_cell sram_clock_delay_${made}_[incr delays]]
-        set feed [odb::dbNet_create $block sram_clock_feed_${made}_$delays]
-        $feed setSigType CLOCK
-        set upstream [$input getNet]
-        set previous $input
-        $input disconnect
-        [$delay findITerm A] connect $upstream
-        [$delay findITerm Y] connect $feed
-        $input connect $feed
-        set input [$delay findITerm A]
-        lassign [driver_xy $upstream] tap_x tap_y
-        $delay setLocation $tap_x $tap_y
-        $delay setPlacementStatus PLACED
-        detailed_placement
-        estimate_parasitics -placement
-        set sram_arrival [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_max_rise]
-        set sram_fast [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_min_rise]
-        puts [format "sram branch: %s with %d delay buffers at %.1f ps (FF %.1f), target %.1f (FF %.1f)" \
-            $inst_name $delays $sram_arrival $sram_fast $target $target_fast]
-        if {$sram_fast > $target_fast} {
-            [$delay findITerm A] disconnect
-            [$delay findITerm Y] disconnect
-            $previous disconnect
-            $previous connect $upstream
-            odb::dbInst_destroy $delay
-            odb::dbNet_destroy $feed
-            set input $previous
-            incr delays -1
-            detailed_placement
-            estimate_parasitics -placement
-            set sram_arrival [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_max_rise]
-            set sram_fast [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_min_rise]
-            break
+    # The best measured trial stands: the FF lead kept, then the SS lead
+    # nearest the target
+    set best ""
+    set best_cost 1e9
+    foreach trial $trials {
+        lassign $trial candidate count lead lead_fast
+        if {$lead_fast >= $SRAM_CLOCK_LEAD_FAST} {
+            set cost [expr {abs($lead - $SRAM_CLOCK_LEAD)}]
+        } else {
+            set cost [expr {1000.0 + $SRAM_CLOCK_LEAD_FAST - $lead_fast}]
+        }
+        if {$cost < $best_cost} {
+            set best $trial
+            set best_cost $cost
         }
     }
+    lassign $best candidate delays
+    lassign $candidate net arrival
+    if {$best ne [lindex $trials end]} {
+        set input [sram_feed $tap $made $net $delays]
+    }
+    set sram_arrival [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_max_rise]
+    set sram_fast [get_property [get_pins [pin_pattern $inst_name]/clk] arrival_min_rise]
     global_connect
     lappend sram_branches [list $inst_name $registers]
     puts [format "sram branch: %s by %s from %s (%.1f ps), %d delay buffers, lead %.1f ps at SS and %.1f ps at FF" \

@@ -185,6 +185,35 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
+# SRAM clock leads on the routed level: the mean arrival at the registers
+# that drive each SRAM, less the SRAM's own, as the clock-tree step reports
+# them after the tree
+proc driver_registers {inst_name} {
+    set clocks {}
+    foreach pin [get_fanin -to [get_pins [pin_pattern $inst_name]/*] -startpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[string match */CLK $name] && ![string match $inst_name/* $name]} {
+            lappend clocks $pin
+        }
+    }
+    return $clocks
+}
+set lead_report [file rootname $report]_sram_leads.rpt
+sram_lead_report $lead_report
+set leads {}
+set in [open $lead_report]
+gets $in
+while {[gets $in line] >= 0} {
+    lassign $line name count lead_slow lead_fast
+    lappend leads [expr {$corner eq "ff" ? $lead_fast : $lead_slow}]
+}
+close $in
+if {[llength $leads]} {
+    set leads [lsort -real $leads]
+    figure sram_lead_min_ps [lindex $leads 0]
+    figure sram_lead_max_ps [lindex $leads end]
+}
+
 # Hold buffers on SRAM inputs: buffers that hold repair put into the fan-in
 # of each SRAM's data, address and enable pins. Repair names them holdN.
 set out [open $report a]
