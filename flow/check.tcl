@@ -106,7 +106,7 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
     lappend faults "wiring: $unrouted signal nets unrouted"
 }
-set opens [check_wiring]
+set opens [wiring_faults]
 if {$opens > 0} {
     lappend faults "wiring: $opens opens or dead ends"
 }

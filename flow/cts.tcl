@@ -55,7 +55,7 @@ estimate_parasitics -placement
 # The builder's own model of skew left registers on port paths up to 46 ps
 # off the mean arrival. Evening out the standing tree brought them within
 # 15 ps. The SRAM branches come after it, so that their lead stays.
-repair_clock_tree -max_skew $CTS_MAX_SKEW
+even_out_clock_trees $CTS_MAX_SKEW
 estimate_parasitics -placement
 
 source flow/reports.tcl

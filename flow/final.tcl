@@ -20,7 +20,7 @@ write_verilog -include_pwr_gnd $final/${level}_power.v
 write_sdc $final/$level.sdc
 
 # Checks and timing on extracted wires
-check_wiring > $final/wiring.rpt
+wiring_faults > $final/wiring.rpt
 drt::check_drc -output_file $final/drc.rpt
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$level.spef

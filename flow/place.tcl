@@ -28,7 +28,7 @@ if {$level eq "mipg"} {
     }
     set pass_through_nets [lsort -unique $pass_through_nets]
     puts "pass-through nets: [llength $pass_through_nets]"
-    set_net_routing -layers $PASS_THROUGH_LAYERS [get_nets [lmap name $pass_through_nets { string map {[ \\[ ] \\]} $name }]]
+    keep_nets_on_layers $PASS_THROUGH_LAYERS [get_nets [lmap name $pass_through_nets { string map {[ \\[ ] \\]} $name }]]
 }
 
 # First pass on wire length alone, for the chains

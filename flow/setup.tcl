@@ -5,6 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set build $::env(BUILD)
 source flow/$level.cfg
+source tools/layout.tcl
 
 # The partition's timing views: those of the placed block up to placement,
 # those of the routed block from the clock tree on
