@@ -42,13 +42,13 @@ $(BUILD)/mipg/synth.hash: $(BUILD)/mipg_enc/views.done
 
 # Layout steps, each from the database of the one before.
 # $(call layout,LEVEL,STEP,SCRIPT,INPUTS,BEFORE)
-layout = $(call step,$(1),$(2),$(3) flow/setup.tcl flow/$(1).cfg $(4),$(5),\
+layout = $(call step,$(1),$(2),$(3) flow/setup.tcl tools/layout.tcl flow/$(1).cfg $(4),$(5),\
     LEVEL=$(1) BUILD=$(BUILD)/$(1) $(PNR) $(3))
 
 # From the clock tree on, SS and FF are loaded, so that hold is repaired at
 # the fast corner, and the top reads the views of the routed partition.
 # $(call routed,LEVEL,STEP,INPUTS,BEFORE)
-routed = $(call step,$(1),$(2),flow/$(2).tcl flow/setup.tcl flow/$(1).cfg constraints/$(1)_flow.sdc \
+routed = $(call step,$(1),$(2),flow/$(2).tcl flow/setup.tcl tools/layout.tcl flow/$(1).cfg constraints/$(1)_flow.sdc \
     flow/reports.tcl flow/clock_gates.tcl $(3) $(ROUTED_INPUTS_$(1)),$(4),\
     CORNERS="ss ff" ENC_VIEWS=$(ROUTED_VIEWS_$(1)) LEVEL=$(1) BUILD=$(BUILD)/$(1) $(PNR) flow/$(2).tcl)
 
@@ -105,14 +105,14 @@ $(BUILD)/mipg/floorplan.hash: $(BUILD)/mipg_enc/views.done $(BUILD)/mipg_enc/abs
 # written in a session of its own
 VIEWS_COMMAND = for corner in ss tt ff; do \
     CORNER=$$$$corner LEVEL=mipg_enc BUILD=$(BUILD)/mipg_enc $(PNR) flow/views.tcl || exit 1; done
-$(eval $(call step,mipg_enc,views,flow/views.tcl flow/setup.tcl constraints/mipg_enc_flow.sdc \
+$(eval $(call step,mipg_enc,views,flow/views.tcl flow/setup.tcl tools/layout.tcl constraints/mipg_enc_flow.sdc \
     $(BUILD)/mipg_enc/place/mipg_enc.odb,place,$(VIEWS_COMMAND)))
 
 # The partition's views of the routed block, from which the top's tree and
 # routing are built and the top is signed off
 ABSTRACT_COMMAND = for corner in ss tt ff; do \
     CORNER=$$$$corner SOURCE=final VIEWS=abstract LEVEL=mipg_enc BUILD=$(BUILD)/mipg_enc $(PNR) flow/views.tcl || exit 1; done
-$(eval $(call step,mipg_enc,abstract,flow/views.tcl flow/setup.tcl constraints/mipg_enc_flow.sdc \
+$(eval $(call step,mipg_enc,abstract,flow/views.tcl flow/setup.tcl tools/layout.tcl constraints/mipg_enc_flow.sdc \
     $(BUILD)/mipg_enc/final/mipg_enc.odb,final,$(ABSTRACT_COMMAND)))
 $(BUILD)/mipg/cts.hash: $(BUILD)/mipg_enc/abstract.done
 $(BUILD)/mipg/gds.hash: $(BUILD)/mipg_enc/gds.done
@@ -123,7 +123,7 @@ HANDOFF_COMMAND = for corner in ss ff; do \
     CORNER=$$$$corner SOURCE=final VIEWS=handoff ENC_VIEWS=$(BUILD)/mipg_enc/abstract LEVEL=mipg BUILD=$(BUILD)/mipg \
     $(PNR) flow/views.tcl || exit 1; done && \
     cp $(BUILD)/mipg/final/mipg.gds $(BUILD)/mipg/final/mipg.v $(BUILD)/mipg/final/mipg.sdc $(BUILD)/mipg/handoff/
-$(eval $(call step,mipg,handoff,flow/views.tcl flow/setup.tcl constraints/mipg_flow.sdc \
+$(eval $(call step,mipg,handoff,flow/views.tcl flow/setup.tcl tools/layout.tcl constraints/mipg_flow.sdc \
     $(BUILD)/mipg/final/mipg.odb $(BUILD)/mipg/final/mipg.gds,gds,$(HANDOFF_COMMAND)))
 $(BUILD)/mipg/handoff.hash: $(BUILD)/mipg/final.done
 
