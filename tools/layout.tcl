@@ -12,8 +12,8 @@ proc keep_nets_on_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
 
-# Count of opens and unrouted connections on the routed database; the
-# report goes to the session's output
-proc wiring_faults {} {
-    check_wiring
+# Count of opens and unrouted connections on the routed database; a
+# redirection (> file) is passed on to the check
+proc wiring_faults {args} {
+    check_wiring {*}$args
 }
