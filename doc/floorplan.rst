@@ -67,8 +67,8 @@ mipg_enc         119.880 x 98.280        11,782               top-30
 
 The top's core is 359.856 x 224.640 um (80,838 um2). One RTL change
 followed the freeze, at commit 31270b0, for the quarter-load miss of the
-power check; the outline was held, and the first placement of top-35 on
-that RTL holds 63.2% of it over all levels (band 60.5% to 63.5%). The floorplan
+power check; the outline was held, and the first placement of top-37 on
+that RTL holds 62.8% of it over all levels (band 60.5% to 63.5%). The floorplan
 scripts still derive the outline from the netlist, so the frozen RTL
 gives it back exactly.
 

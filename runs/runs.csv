@@ -96,3 +96,18 @@ enc-18,mipg_enc,,final,15.5,0.0,7.6,,0,11547,,20653,top_whole_signoff.rst
 top-35,mipg,4,final,11.8,0.0,7.6,,0,80838,,112701,top_whole_signoff.rst
 enc-signoff-9,mipg_enc,,signoff,21.5,0.0,7.5,,0,11547,,20653,top_whole_signoff.rst
 top-signoff-4,mipg,4,signoff,17.5,0.0,7.3,,0,80838,,112701,top_whole_signoff.rst
+top-36a,mipg,4,place,20.8,0.0,3.8,,,80838,,112701,top_power_placement.rst
+top-36b,mipg,4,place,25.4,0.0,10.4,,,80838,,112701,top_power_placement.rst
+enc-19,mipg_enc,,final,10.0,0.0,8.8,,0,11547,,20653,top_power_placement.rst
+top-36,mipg,4,place,18.2,0.0,9.4,,,80838,,112701,top_power_placement.rst
+top-36,mipg,4,cts,11.8,0.0,8.7,,,80838,,112701,top_power_placement.rst
+top-36,mipg,4,final,0.7,0.0,8.1,,0,80838,,112701,top_power_placement.rst
+enc-20,mipg_enc,,final,17.7,0.0,8.5,,0,11547,,20653,top_power_placement.rst
+top-37,mipg,4,place,18.2,0.0,9.4,,,80838,,112701,top_power_placement.rst
+top-37,mipg,4,cts,2.5,0.0,8.6,,,80838,,112701,top_power_placement.rst
+top-37,mipg,4,final,2.8,0.0,8.2,,0,80838,,112701,top_power_placement.rst
+enc-21,mipg_enc,,final,22.1,0.0,7.6,,0,11547,,20653,top_power_placement.rst
+top-38,mipg,4,cts,1.2,0.0,10.0,,,80838,,112701,top_power_placement.rst
+top-38,mipg,4,final,5.1,0.0,7.6,,0,80838,,112701,top_power_placement.rst
+enc-signoff-10,mipg_enc,,signoff,23.5,0.0,7.8,,0,11547,,20653,top_power_placement.rst
+top-signoff-5,mipg,4,signoff,16.4,0.0,6.7,,0,80838,,112701,top_power_placement.rst

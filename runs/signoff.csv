@@ -32,20 +32,20 @@ mipg,bench_regions_7711_tile_cycles,261
 mipg,bench_tile_cycles,261
 mipg,bench_workload_end_ns,3325.8
 mipg,bench_workload_start_ns,233.3
-mipg,cell_area_um2,24248.3
+mipg,cell_area_um2,24049.3
 mipg,core_area_um2,80838.1
 mipg,die_area_um2,82105.2
 mipg,excepted_endpoints,1216
 mipg,exceptions,14
-mipg,hold_slack_ns,0.007266
+mipg,hold_slack_ns,0.006727
 mipg,max_delays_ns,0.68
 mipg,period_ns,0.68
-mipg,power_mw,204.268
-mipg,setup_slack_ns,0.017475
-mipg,synth_cells,112701
+mipg,power_mw,206.946
+mipg,setup_slack_ns,0.016445
+mipg,synth_cells,112580
 mipg,tile_interval_excess_cycles,-11
-mipg,timed_endpoints,122502
-mipg,wire_length_um,1.42559e+06
+mipg,timed_endpoints,122552
+mipg,wire_length_um,1.39964e+06
 mipg_enc,bench_checker_interval_1,261
 mipg_enc,bench_checker_interval_2,261
 mipg_enc,bench_checker_interval_3,261
@@ -79,15 +79,15 @@ mipg_enc,bench_regions_7711_tile_cycles,261
 mipg_enc,bench_tile_cycles,261
 mipg_enc,bench_workload_end_ns,3325.8
 mipg_enc,bench_workload_start_ns,233.3
-mipg_enc,cell_area_um2,4437.44
+mipg_enc,cell_area_um2,4435.51
 mipg_enc,core_area_um2,11547.4
 mipg_enc,die_area_um2,11781.8
 mipg_enc,excepted_endpoints,0
 mipg_enc,exceptions,2
-mipg_enc,hold_slack_ns,0.007476
+mipg_enc,hold_slack_ns,0.007839
 mipg_enc,period_ns,0.68
-mipg_enc,power_mw,24.8235
-mipg_enc,setup_slack_ns,0.021497
+mipg_enc,power_mw,25.005
+mipg_enc,setup_slack_ns,0.023452
 mipg_enc,synth_cells,20653
 mipg_enc,timed_endpoints,29680
-mipg_enc,wire_length_um,188282
+mipg_enc,wire_length_um,198332
