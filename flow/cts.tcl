@@ -2,6 +2,9 @@
 
 read_db $::env(BUILD)/place/$::env(LEVEL).odb
 source flow/setup.tcl
+if {$level eq "mipg"} {
+    source flow/pass_through.tcl
+}
 read_sdc constraints/${level}_flow.sdc
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
@@ -65,7 +68,13 @@ source flow/sram_branch.tcl
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 unset_dont_use $hold_delay_cells
+if {$level eq "mipg"} {
+    release_pass_through_inputs
+}
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+if {$level eq "mipg"} {
+    hold_pass_through_inputs
+}
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement

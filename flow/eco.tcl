@@ -11,6 +11,9 @@
 
 read_db $::env(BUILD)/drt/$::env(LEVEL).odb
 source flow/setup.tcl
+if {$level eq "mipg"} {
+    source flow/pass_through.tcl
+}
 set ::clock_tree_built 1
 read_sdc constraints/${level}_flow.sdc
 set_propagated_clock [all_clocks]
@@ -51,7 +54,13 @@ if {$setup < 0 || $hold < 0} {
     }
     if {$hold < 0} {
         unset_dont_use $hold_delay_cells
+        if {$level eq "mipg"} {
+            release_pass_through_inputs
+        }
         repair_timing -hold -hold_margin -0.01
+        if {$level eq "mipg"} {
+            hold_pass_through_inputs
+        }
         set_dont_use $hold_delay_cells
     }
     detailed_placement

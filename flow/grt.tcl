@@ -2,6 +2,9 @@
 
 read_db $::env(BUILD)/cts/$::env(LEVEL).odb
 source flow/setup.tcl
+if {$level eq "mipg"} {
+    source flow/pass_through.tcl
+}
 set ::clock_tree_built 1
 read_sdc constraints/${level}_flow.sdc
 set_propagated_clock [all_clocks]
@@ -39,7 +42,13 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 unset_dont_use $hold_delay_cells
+if {$level eq "mipg"} {
+    release_pass_through_inputs
+}
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+if {$level eq "mipg"} {
+    hold_pass_through_inputs
+}
 set_dont_use $hold_delay_cells
 global_route -start_incremental
 detailed_placement

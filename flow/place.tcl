@@ -46,6 +46,13 @@ if {!$DONT_BUFFER_PORTS} {
 global_placement -skip_initial_place -timing_driven -routability_driven -density $PLACE_DENSITY \
     -keep_resize_below_overflow 0
 
+# Pass-through legs by plan, kept from the repairs below
+if {$level eq "mipg"} {
+    source flow/pass_through.tcl
+    plan_pass_through_repeaters $PASS_THROUGH_REPEATER $PASS_THROUGH_SPACING $PASS_THROUGH_LAYERS
+    hold_pass_through_inputs
+}
+
 # Repair on placed wires, against ideal clocks
 estimate_parasitics -placement
 repair_design
