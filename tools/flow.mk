@@ -60,13 +60,13 @@ LEF_mipg := $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram7_256x32.lef $(BUIL
 GDS_INPUTS_mipg := $(BUILD)/mipg_enc/final/mipg_enc.gds
 ENC_ABSTRACT := $(BUILD)/mipg_enc/abstract/mipg_enc.lef $(BUILD)/mipg_enc/abstract/mipg_enc_ss.lib \
     $(BUILD)/mipg_enc/abstract/mipg_enc_tt.lib $(BUILD)/mipg_enc/abstract/mipg_enc_ff.lib
-ROUTED_INPUTS_mipg := $(ENC_ABSTRACT)
+ROUTED_INPUTS_mipg := $(ENC_ABSTRACT) flow/pass_through.tcl
 ROUTED_VIEWS_mipg := $(BUILD)/mipg_enc/abstract
 ROUTED_VIEWS_mipg_enc := none
 
 # The top's stitch weighs each partition chain by the length that the
 # partition's own stitch wrote.
-PLACE_INPUTS_mipg := $(BUILD)/mipg_enc/place/scan_chains.txt
+PLACE_INPUTS_mipg := $(BUILD)/mipg_enc/place/scan_chains.txt flow/pass_through.tcl
 
 FLOORPLAN_INPUTS_mipg := $(ENC_VIEWS) $(BUILD)/mipg_enc/abstract/mipg_enc.lef $(BUILD)/mipg_enc/floorplan/area.txt
 
