@@ -211,22 +211,29 @@ module mipg #(
 
   // Memory-port and encoder-link data registers
   // The data halves of the port skid buffers, the port registers and the
-  // skid buffers towards and from the encoders load only on a transfer, and
-  // all of them carry traffic only while the core is busy with a job. Their
-  // clock is therefore gated by core_busy. Every valid and ready stays on
-  // the free clock, so that the ports keep their timing in reset.
+  // skid buffers towards and from the encoders load only on a transfer.
+  // The response skid buffer takes its beats from the port without a
+  // ready of ours in between, so it has a gate of its own (gclk_rsp). The
+  // others share gclk_port. Both enables are set below. Every valid and
+  // ready stays on the free clock, so that the ports keep their timing in
+  // reset.
   reg  port_clk_en;
+  reg  rsp_clk_en;
   wire gclk_port;
-
-  always @(posedge clk) begin
-    port_clk_en <= rst | core_busy;
-  end
+  wire gclk_rsp;
 
   mipg_icg u_icg_port (
     .clk     (clk),
     .en      (port_clk_en),
     .scan_en (scan_en),
     .gclk    (gclk_port)
+  );
+
+  mipg_icg u_icg_rsp (
+    .clk     (clk),
+    .en      (rsp_clk_en),
+    .scan_en (scan_en),
+    .gclk    (gclk_rsp)
   );
 
   // Read port: request skid buffer and port register
@@ -248,7 +255,7 @@ module mipg #(
     .clk       (clk),
     .data_clk  (gclk_port),
     .rst       (port_reset),
-    .in_valid  (rdq_valid),
+    .in_valid  (rdq_valid & port_clk_en),
     .in_ready  (rdq_ready),
     .in_data   ({rdq_mask, rdq_addr1, rdq_addr0}),
     .out_valid (rdq_skid_valid),
@@ -293,7 +300,7 @@ module mipg #(
         .WIDTH (64)
       ) u_rsp_skid (
         .clk       (clk),
-        .data_clk  (gclk_port),
+        .data_clk  (gclk_rsp),
         .rst       (port_reset),
         .in_valid  (mem_rd_rsp_valid),
         .in_ready  (rsp_group_in_ready[rsp_group]),
@@ -338,7 +345,7 @@ module mipg #(
     .cfg_data_base0 (cfg_data_base[34:0]),
     .cfg_md_base0   (cfg_md_base[34:0]),
     .rdq_valid     (rdq_valid),
-    .rdq_ready     (rdq_ready),
+    .rdq_ready     (rdq_ready & port_clk_en),
     .rdq_addr0     (rdq_addr0),
     .rdq_addr1     (rdq_addr1),
     .rdq_mask      (rdq_mask),
@@ -375,6 +382,7 @@ module mipg #(
   wire [2*NDEC-1:0]   tb_free;
   wire [NDEC-1:0]     dec_busy;
   wire [NDEC-1:0]     tb_due;
+  wire [NDEC-1:0]     pop_due;
 
   genvar d;
   generate
@@ -384,7 +392,7 @@ module mipg #(
       ) u_dec (
         .clk      (gclk_dec),
         .rst      (rst),
-        .bd_valid (bd_valid[d]),
+        .bd_valid (bd_valid[d] & rq_clk_en),
         .bd_ready (bd_ready[d]),
         .bd_code  (bd_code[4*d +: 4]),
         .bd_bank  (bd_bank[d]),
@@ -404,7 +412,8 @@ module mipg #(
         .tb_free  (tb_free[2*d +: 2]),
         .dec_err  (dec_err[d]),
         .busy     (dec_busy[d]),
-        .tb_due   (tb_due[d])
+        .tb_due   (tb_due[d]),
+        .pop_due  (pop_due[d])
       );
     end
   endgenerate
@@ -457,7 +466,7 @@ module mipg #(
   ) u_flt (
     .clk        (gclk_tfc),
     .rst        (rst),
-    .tile_valid (tile_valid),
+    .tile_valid (tile_valid & rq_clk_en),
     .tile_ready (tile_ready),
     .tile_x     (tile_x),
     .tile_y     (tile_y),
@@ -571,14 +580,18 @@ module mipg #(
   wire [24:0]  enc_l1_code_id;
   wire [3:0]   enc_l1_code_value;
 
+  wire e1_room;
+
+  assign e1_ready = e1_room & port_clk_en;
+
   mipg_skid #(
     .WIDTH (322)
   ) u_e1_skid (
     .clk       (clk),
     .data_clk  (gclk_port),
     .rst       (rst),
-    .in_valid  (e1_valid),
-    .in_ready  (e1_ready),
+    .in_valid  (e1_valid & port_clk_en),
+    .in_ready  (e1_room),
     .in_data   ({e1_tag, e1_pair, e1_half, e1_data, e1_addr, e1_id}),
     .out_valid (enc_l1_in_valid),
     .out_ready (enc_l1_in_ready & enc_l1_open),
@@ -624,14 +637,18 @@ module mipg #(
   wire [24:0]  enc_l23_code_id;
   wire [3:0]   enc_l23_code_value;
 
+  wire e23_room;
+
+  assign e23_ready = e23_room & port_clk_en;
+
   mipg_skid #(
     .WIDTH (322)
   ) u_e23_skid (
     .clk       (clk),
     .data_clk  (gclk_port),
     .rst       (rst),
-    .in_valid  (e23_valid),
-    .in_ready  (e23_ready),
+    .in_valid  (e23_valid & port_clk_en),
+    .in_ready  (e23_room),
     .in_data   ({e23_tag, e23_pair, e23_half, e23_data, e23_addr, e23_id}),
     .out_valid (enc_l23_in_valid),
     .out_ready (enc_l23_in_ready & enc_l23_open),
@@ -673,19 +690,27 @@ module mipg #(
   wire        l23_code_ready;
   wire [28:0] l23_code_word;
 
+  wire code_l1_room;
+
+  assign enc_l1_code_ready = code_l1_room & port_clk_en;
+
   mipg_skid #(
     .WIDTH (29)
   ) u_code_l1_skid (
     .clk       (clk),
     .data_clk  (gclk_port),
     .rst       (rst),
-    .in_valid  (enc_l1_code_valid),
-    .in_ready  (enc_l1_code_ready),
+    .in_valid  (enc_l1_code_valid & port_clk_en),
+    .in_ready  (code_l1_room),
     .in_data   ({enc_l1_code_id, enc_l1_code_value}),
     .out_valid (l1_code_valid),
     .out_ready (l1_code_ready & omd_clk_en),
     .out_data  (l1_code_word)
   );
+
+  wire code_l23_room;
+
+  assign enc_l23_code_ready = code_l23_room & port_clk_en;
 
   mipg_skid #(
     .WIDTH (29)
@@ -693,8 +718,8 @@ module mipg #(
     .clk       (clk),
     .data_clk  (gclk_port),
     .rst       (rst),
-    .in_valid  (enc_l23_code_valid),
-    .in_ready  (enc_l23_code_ready),
+    .in_valid  (enc_l23_code_valid & port_clk_en),
+    .in_ready  (code_l23_room),
     .in_data   ({enc_l23_code_id, enc_l23_code_value}),
     .out_valid (l23_code_valid),
     .out_ready (l23_code_ready & omd_clk_en),
@@ -736,7 +761,11 @@ module mipg #(
   reg          wr0_valid;
   reg  [290:0] wr0_payload;
 
+  wire         wr0_room;
+
   wire wr0_free = ~wr0_valid | mem_wr0_ready;
+
+  assign enc_l1_wr_ready = wr0_room & port_clk_en;
 
   mipg_skid #(
     .WIDTH (291)
@@ -744,8 +773,8 @@ module mipg #(
     .clk       (clk),
     .data_clk  (gclk_port),
     .rst       (port_reset),
-    .in_valid  (enc_l1_wr_valid),
-    .in_ready  (enc_l1_wr_ready),
+    .in_valid  (enc_l1_wr_valid & port_clk_en),
+    .in_ready  (wr0_room),
     .in_data   ({enc_l1_wr_addr, enc_l1_wr_data}),
     .out_valid (wr0_skid_valid),
     .out_ready (wr0_free),
@@ -779,6 +808,11 @@ module mipg #(
   wire         md_skid_ready;
   wire [290:0] md_skid_data;
   wire [290:0] wr1_payload;
+  wire         wr1_room;
+  wire         md_room;
+
+  assign enc_l23_wr_ready = wr1_room & port_clk_en;
+  assign md_ready = md_room & port_clk_en;
 
   mipg_skid #(
     .WIDTH (291)
@@ -786,8 +820,8 @@ module mipg #(
     .clk       (clk),
     .data_clk  (gclk_port),
     .rst       (port_reset),
-    .in_valid  (enc_l23_wr_valid),
-    .in_ready  (enc_l23_wr_ready),
+    .in_valid  (enc_l23_wr_valid & port_clk_en),
+    .in_ready  (wr1_room),
     .in_data   ({enc_l23_wr_addr, enc_l23_wr_data}),
     .out_valid (wr1_skid_valid),
     .out_ready (wr1_skid_ready),
@@ -800,8 +834,8 @@ module mipg #(
     .clk       (clk),
     .data_clk  (gclk_port),
     .rst       (port_reset),
-    .in_valid  (md_valid),
-    .in_ready  (md_ready),
+    .in_valid  (md_valid & port_clk_en),
+    .in_ready  (md_room),
     .in_data   ({md_addr, md_data}),
     .out_valid (md_skid_valid),
     .out_ready (md_skid_ready),
@@ -837,14 +871,46 @@ module mipg #(
   // ready, so the decoders' gate opens for every beat that the request
   // unit takes. Tile-buffer writes are announced a cycle ahead by tb_due,
   // and a bank flag cleared by the filter can restart a waiting decoder.
+  // In the other direction the pops are announced by pop_due. The request
+  // unit's rsp_ready stays set while its gate is closed, so the gate opens
+  // for a beat that the response skid buffer takes from the port, and
+  // stays open while the skid buffer offers one.
   wire beat_take = rsp_valid & rq_rsp_ready;
+  wire rsp_arrive = mem_rd_rsp_valid & mem_rd_rsp_ready;
+  wire tile_due = tile_valid & tile_ready;
+  wire bd_due = |(bd_valid & bd_ready);
 
   always @(posedge clk) begin
-    rq_clk_en  <= unit_wake | rq_busy;
-    dec_clk_en <= unit_wake | (|dec_busy) | (|dq_push0) | (|dq_push1) | beat_take | (|(bd_valid & bd_ready)) |
-                  (|fl_clear);
+    rq_clk_en  <= unit_wake | rq_busy | rsp_valid | rsp_arrive | tile_due | bd_due | (|pop_due);
+    dec_clk_en <= unit_wake | (|dec_busy) | (|dq_push0) | (|dq_push1) | beat_take | bd_due | (|fl_clear);
     tfc_clk_en <= unit_wake | tbuf_busy | flt_busy | csc_busy | (|tb_due);
     omd_clk_en <= unit_wake | omd_busy | l1_code_valid | l23_code_valid;
+  end
+
+  // Port data enables
+  // A response can arrive only while a read is owed, so we count the
+  // requests taken by the port against the beats taken by the request unit,
+  // and the response gate stays open while one is left. Every other
+  // transfer into a skid buffer has a ready, which is masked with
+  // port_clk_en, and its valid opens the gate for the next cycle. A word in
+  // a skid buffer keeps the gate open until it has moved on.
+  reg  [6:0] rd_owed;
+  wire       rd_req_take = rd_req_valid & mem_rd_req_ready;
+  wire [6:0] rd_owed_next = rd_owed + {6'd0, rd_req_take} - {6'd0, beat_take};
+
+  always @(posedge clk) begin
+    if (port_reset) begin
+      rd_owed <= 7'd0;
+    end else begin
+      rd_owed <= rd_owed_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    rsp_clk_en  <= rst | (rd_owed_next != 7'd0);
+    port_clk_en <= rst | rdq_valid | rdq_skid_valid | e1_valid | e23_valid | enc_l1_in_valid | enc_l23_in_valid |
+                   enc_l1_wr_valid | enc_l23_wr_valid | wr0_skid_valid | wr1_skid_valid | md_valid | md_skid_valid |
+                   enc_l1_code_valid | enc_l23_code_valid | l1_code_valid | l23_code_valid;
   end
 
   // Pass-through

@@ -33,7 +33,8 @@ module mipg_dec #(
 
   output reg          dec_err,
   output wire         busy,
-  output wire         tb_due
+  output wire         tb_due,
+  output wire         pop_due
 );
 
   // Input queue
@@ -458,5 +459,8 @@ module mipg_dec #(
 
   // A tile-buffer write or done pulse follows in the next cycle
   assign tb_due = (r2_valid && r2_row[0]) || right_owed;
+
+  // A pop follows in the next cycle
+  assign pop_due = pop_now;
 
 endmodule

@@ -781,9 +781,19 @@ module mipg_rq #(
   end
 
   // Activity for the unit clock gate
-  // After the walk only the descriptor FIFOs still move. Pops that arrive
-  // while the gate is closed are not counted, which is harmless because
-  // job_start sets every credit back to a full queue.
-  assign busy = active || tile_valid || (bd_valid != {NDEC{1'b0}});
+  // busy is 1 whenever a register would change without a response beat, a
+  // pop, or a descriptor or tile being taken, for which the top opens the
+  // gate itself. Some terms are wider than the exact condition to keep them
+  // shallow. A waiting sector, for example, counts while the read port
+  // still holds the last beat.
+  wire walk_moving = walk_step || tile_begin || (active && quiet);
+  wire read_moving = read_go || sram_ce || read_stage1 || read_stage2;
+  wire region_moving = region_valid && !emit_valid && (bd_free_min >= bd_need) && (!region_first || tile_room);
+  wire emit_moving = ((emit_valid || (md_owed != 3'd0)) && (sf_count <= 3'd2)) || (emit_valid && (emit_vec == 32'd0));
+  wire lone_moving = (sf_count == 3'd1) ? (lone_age != LONE_WAIT) : (lone_age != 5'd0);
+  wire beat_moving = ((sf_count != 3'd0) && (record_count != 7'd64)) || rdq_valid || lone_moving;
+  wire rsp_moving = md_busy || (dq_push0 != {NDEC{1'b0}}) || (dq_push1 != {NDEC{1'b0}});
+
+  assign busy = walk_moving || read_moving || region_moving || emit_moving || beat_moving || rsp_moving;
 
 endmodule
