@@ -497,9 +497,13 @@ placement. Clock gates are the kit's ICG, with SE on scan_en.
 
 Each unit has its own gate near the clock root, enabled from a register
 while the unit has work or its domain is in reset. The data registers of
-the memory ports' skid buffers and port registers share a gate that is open
-while the core is busy, and their valids and readies stay on the free
-clock. The unit descriptions list each enable. Finer gates are inferred
+the memory ports' skid buffers and port registers, and of the skid buffers
+to and from the encoders, sit behind two more gates. The read response
+skid buffer takes beats from the L2 with no ready that could wait for a
+gate, so its gate is open while a read is owed. The other gate is open in
+the cycle after a valid towards or out of one of its skid buffers, and the
+matching readies are masked by its enable. Their valids and readies stay on
+the free clock. The unit descriptions list each enable. Finer gates are inferred
 by synthesis from register enables, and every data register loads only when
 its data is valid. At least 90% of the flops sit behind a gate. Every gate
 is enabled while its domain is in reset, and the reset lasts at least two

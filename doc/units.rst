@@ -239,19 +239,20 @@ raises omd_done when all are sent.
 Clock gates
 -----------
 
-The top has four unit gates on clk and a fifth for the memory-port data
-registers, and each encoder has its own gate inside the partition. Every
-gate enable is a register on the free clock with nothing between it and
-the gate. A unit's enable is set in the cycle after the unit could change
-state, or after a transfer towards it became due, and unit_wake sets the
-four unit enables in reset and around job_start. A unit that waits for
-data holds still, so its gate closes while it waits. The request unit is
-the exception, because its gate stays open for the whole walk.
+The top has four unit gates on clk and two for the data registers of the
+memory ports and the encoder links, and each encoder has its own gate inside
+the partition. Every gate enable is a register on the free clock with
+nothing between it and the gate. An enable is set in the cycle after its
+unit could change state, or after a transfer towards it became due, and
+unit_wake sets the four unit enables in reset and around job_start. A unit
+that waits for data holds still, so its gate closes while it waits.
 
 ============= ======================= =========================================================
 Gate          Clocks                  Enable set after a cycle with
 ============= ======================= =========================================================
-u_icg_rq      mipg_rq                 unit_wake or busy of the request unit
+u_icg_rq      mipg_rq                 unit_wake, busy of the request unit, rsp_valid, a beat
+                                      taken at the read response port, a tile or descriptor
+                                      offered to a consumer with room, or pop_due of a decoder
 u_icg_dec     every mipg_dec          unit_wake, busy or dq_push0/dq_push1 of a decoder, a
                                       beat taken from the response skid buffer, a descriptor
                                       offered to a decoder with room, or fl_clear
@@ -260,12 +261,16 @@ u_icg_tfc     mipg_tbuf, mipg_flt,    unit_wake, busy of any of the three, or tb
 u_icg_omd     mipg_omd                unit_wake, busy, or a code in either code skid buffer
 clk_en        mipg_enc (each)         the encoder not quiet, or a word in the cascade's output
                                       register or in the encoder's input skid buffer
-u_icg_port    data registers of the   core_busy or rst
-              memory-port skid
-              buffers, the port
-              registers and the skid
-              buffers to and from
-              the encoders
+u_icg_rsp     data registers of the   rst, or a read still owed to the request unit after
+              read response skid      this cycle
+              buffer
+u_icg_port    data registers of the   rst, or a valid into or out of any of these skid
+              read request skid       buffers (rdq_valid, e1_valid, e23_valid, wr_valid and
+              buffer, the port        code_valid of either encoder, md_valid)
+              registers, the write
+              skid buffers and the
+              skid buffers to and
+              from the encoders
 ============= ======================= =========================================================
 
 The units report their activity:
@@ -275,28 +280,44 @@ Signal            Width Meaning
 ================= ===== ===========================================================
 busy              1     from mipg_rq, mipg_dec, mipg_tbuf, mipg_flt, mipg_csc and
                         mipg_omd: a register of the unit would change in this cycle
-                        without a new push or descriptor (mipg_rq: from job_start
-                        to the end of its walk, and while a descriptor is offered)
+                        without a new push, pop, beat or descriptor
 tb_due[d]         1     from decoder d: tb_we or tb_done follows in the next cycle
+pop_due[d]        1     from decoder d: dq_pop follows in the next cycle
 ================= ===== ===========================================================
 
-A transfer with a ready must never land behind a closed gate. The
-request unit therefore sees bd_ready and tile_ready masked by the
-receiving gate's enable, the code skid buffers see code_ready masked by
-the enable of u_icg_omd, and the encoders' input skid buffers hand over a
-word only while a copy of the partition's own gate register is set. Such
-a transfer waits one cycle when its gate was closed. The decoders' pushes
-have no ready, which is why their gate opens for every beat that the
-request unit takes. The request unit stops counting dq_pop while its gate
-is closed after the walk, and job_start sets every credit back to a full
-queue.
+A transfer with a ready must never land behind a closed gate. Where the
+receiving side has a gate, the ready is masked by that gate's enable. The
+request unit sees bd_ready and tile_ready masked this way, the code skid
+buffers see code_ready masked by the enable of u_icg_omd, and the encoders'
+input skid buffers hand over a word only while a copy of the partition's own
+gate register is set. The request unit's own gate works the other way
+round: the decoders and the filter see bd_valid and tile_valid masked by its
+enable, and a descriptor or tile offered to a consumer with room opens both
+gates for the next cycle. Every transfer into a skid buffer on u_icg_port
+has its ready and valid masked by port_clk_en (rdq_ready towards the request
+unit, e1_ready and e23_ready towards the cascade, wr_ready and code_ready
+towards the encoders, md_ready towards the output metadata unit). Such a
+transfer waits one cycle when its gate was closed.
+
+Pushes and pops between the request unit and the decoders have no ready.
+The decoders' gate therefore opens for every beat that the request unit
+takes, and the request unit's gate opens on pop_due, a cycle ahead of each
+pop, so every credit is counted.
+
+The read response port has no ready of ours that could wait for a gate,
+because mem_rd_rsp_ready must keep its behaviour. A beat can arrive
+whenever the L2 owes one, so the top counts the requests taken at the port
+against the beats that the request unit has taken (``rd_owed``, up to 64),
+and u_icg_rsp stays open while that count is above zero after the current
+cycle. The request unit's rsp_ready is a register that holds its value
+while the unit's gate is closed. Its gate therefore opens in the cycle after
+a beat is taken at the port, and stays open while the skid buffer offers
+one, so that no beat leaves the skid buffer unseen.
 
 The memory ports carry traffic only while a job runs, and the data
 registers of their skid buffers and port registers load only on a
-transfer, so they sit behind u_icg_port (the data_clk of mipg_skid and
-mipg_arb). The skid buffers that carry words to the encoders and codes
-from them do the same. An encoder that holds blocks in assembly but has
-nothing else under way is quiet, and its gate closes until the next word
-for it arrives. Quiet waits for idle to settle, so a closed gate never
-holds a stale idle. Every valid and ready of the ports stays on the free clock, so
-the ports keep their timing in reset.
+transfer (the data_clk of mipg_skid and mipg_arb). An encoder that holds
+blocks in assembly but has nothing else under way is quiet, and its gate
+closes until the next word for it arrives. Quiet waits for idle to settle,
+so a closed gate never holds a stale idle. Every valid and ready of the
+ports stays on the free clock, so the ports keep their timing in reset.
