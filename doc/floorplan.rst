@@ -65,10 +65,11 @@ mipg             362.016 x 226.800       82,105               top-30
 mipg_enc         119.880 x 98.280        11,782               top-30
 ================ ======================= ==================== ==========
 
-The top's core is 359.856 x 224.640 um (80,838 um2). One RTL change
-followed the freeze, at commit 31270b0, for the quarter-load miss of the
-power check; the outline was held, and the first placement of top-37 on
-that RTL holds 62.8% of it over all levels (band 60.5% to 63.5%). The floorplan
+The top's core is 359.856 x 224.640 um (80,838 um2). Two RTL changes
+followed the freeze, at commits 31270b0 and c277d85, both for the
+quarter-load miss of the power check. The outline was held, and the first
+placement of top-40 on the later RTL holds 62.2% of it over all levels
+(band 60.5% to 63.5%). The floorplan
 scripts still derive the outline from the netlist, so the frozen RTL
 gives it back exactly.
 
@@ -156,6 +157,14 @@ west edge, which made the pin leg about 90 um long. The columns first
 stood at the nearest edges of logic to a third of the width, which made the
 pin legs 135 um long and the middle one 81 um, and the pin legs missed
 setup by up to 16 ps at global route.
+
+The legs from the stage registers are buffered by plan after global
+placement. Each register's inverter is placed beside it, and a BUFx4f
+follows every 110 um or less on the line to the far load. These cells and
+the input legs are kept from the later repairs, except that hold repair
+may pad the input legs. Left to repair, the leg between the stages carried
+about seven cells a bit, and the top drew about 3 mW more at every
+load (top-37 against top-39).
 
 Macros are placed on a 2.16 um step in y, where the 0.27 um rows and the
 0.048 um M4 tracks of their pins meet, and on a 0.432 um step in x, rounded

@@ -111,3 +111,14 @@ top-38,mipg,4,cts,1.2,0.0,10.0,,,80838,,112701,top_power_placement.rst
 top-38,mipg,4,final,5.1,0.0,7.6,,0,80838,,112701,top_power_placement.rst
 enc-signoff-10,mipg_enc,,signoff,23.5,0.0,7.8,,0,11547,,20653,top_power_placement.rst
 top-signoff-5,mipg,4,signoff,16.4,0.0,6.7,,0,80838,,112701,top_power_placement.rst
+top-39,mipg,4,place,18.7,0.0,13.5,,,80838,,112701,top_pass_through_gates.rst
+top-39,mipg,4,cts,3.3,0.0,10.0,,,80838,,112701,top_pass_through_gates.rst
+top-39,mipg,4,final,6.6,0.0,7.1,,0,80838,,112701,top_pass_through_gates.rst
+enc-signoff-11,mipg_enc,,signoff,23.5,0.0,7.8,,0,11547,,20653,top_pass_through_gates.rst
+top-signoff-6,mipg,4,signoff (stopped),,,,,,80838,,112701,top_pass_through_gates.rst
+top-40,mipg,4,place,18.1,0.0,12.1,,,80838,,112618,top_pass_through_gates.rst
+top-40,mipg,4,cts,1.9,0.0,9.9,,,80838,,112618,top_pass_through_gates.rst
+top-40,mipg,4,grt,4.1,0.0,10.0,,,80838,,112618,top_pass_through_gates.rst
+top-40,mipg,4,final,9.2,0.0,7.0,,0,80838,,112618,top_pass_through_gates.rst
+enc-signoff-12,mipg_enc,,signoff,23.5,0.0,7.8,,0,11547,,20653,top_pass_through_gates.rst
+top-signoff-7,mipg,4,signoff,11.7,0.0,6.7,,0,80838,,112618,top_pass_through_gates.rst

@@ -5,20 +5,20 @@ mipg,bench_checker_interval_3,261
 mipg,bench_checker_interval_4,261
 mipg,bench_checker_interval_5,261
 mipg,bench_checker_interval_6,261
-mipg,bench_checker_interval_7,261
-mipg,bench_checker_tile_cycles,261
+mipg,bench_checker_interval_7,262
+mipg,bench_checker_tile_cycles,261.14
 mipg,bench_half_detail_interval_1,261
 mipg,bench_half_detail_interval_2,261
 mipg,bench_half_detail_interval_3,261
 mipg,bench_half_detail_interval_4,261
 mipg,bench_half_detail_interval_5,261
 mipg,bench_half_detail_interval_6,261
-mipg,bench_half_detail_interval_7,261
-mipg,bench_half_detail_tile_cycles,261
-mipg,bench_idle_end_ns,3357
-mipg,bench_idle_start_ns,637.1
+mipg,bench_half_detail_interval_7,262
+mipg,bench_half_detail_tile_cycles,261.14
+mipg,bench_idle_end_ns,3380.8
+mipg,bench_idle_start_ns,660.8
 mipg,bench_lanes,4
-mipg,bench_quarter_end_ns,11625.8
+mipg,bench_quarter_end_ns,11628.3
 mipg,bench_quarter_start_ns,169.6
 mipg,bench_quarter_tile_cycles,1032.8
 mipg,bench_regions_7711_interval_1,261
@@ -27,45 +27,45 @@ mipg,bench_regions_7711_interval_3,261
 mipg,bench_regions_7711_interval_4,261
 mipg,bench_regions_7711_interval_5,261
 mipg,bench_regions_7711_interval_6,261
-mipg,bench_regions_7711_interval_7,261
-mipg,bench_regions_7711_tile_cycles,261
+mipg,bench_regions_7711_interval_7,262
+mipg,bench_regions_7711_tile_cycles,261.14
 mipg,bench_tile_cycles,261
-mipg,bench_workload_end_ns,3325.8
+mipg,bench_workload_end_ns,3322.1
 mipg,bench_workload_start_ns,233.3
-mipg,cell_area_um2,24049.3
+mipg,cell_area_um2,23670.7
 mipg,core_area_um2,80838.1
 mipg,die_area_um2,82105.2
 mipg,excepted_endpoints,1216
 mipg,exceptions,14
-mipg,hold_slack_ns,0.006727
+mipg,hold_slack_ns,0.006667
 mipg,max_delays_ns,0.68
 mipg,period_ns,0.68
-mipg,power_mw,206.946
-mipg,setup_slack_ns,0.016445
-mipg,synth_cells,112580
+mipg,power_mw,202.927
+mipg,setup_slack_ns,0.011729
+mipg,synth_cells,112606
 mipg,tile_interval_excess_cycles,-11
-mipg,timed_endpoints,122552
-mipg,wire_length_um,1.39964e+06
+mipg,timed_endpoints,122520
+mipg,wire_length_um,1.35043e+06
 mipg_enc,bench_checker_interval_1,261
 mipg_enc,bench_checker_interval_2,261
 mipg_enc,bench_checker_interval_3,261
 mipg_enc,bench_checker_interval_4,261
 mipg_enc,bench_checker_interval_5,261
 mipg_enc,bench_checker_interval_6,261
-mipg_enc,bench_checker_interval_7,261
-mipg_enc,bench_checker_tile_cycles,261
+mipg_enc,bench_checker_interval_7,262
+mipg_enc,bench_checker_tile_cycles,261.14
 mipg_enc,bench_half_detail_interval_1,261
 mipg_enc,bench_half_detail_interval_2,261
 mipg_enc,bench_half_detail_interval_3,261
 mipg_enc,bench_half_detail_interval_4,261
 mipg_enc,bench_half_detail_interval_5,261
 mipg_enc,bench_half_detail_interval_6,261
-mipg_enc,bench_half_detail_interval_7,261
-mipg_enc,bench_half_detail_tile_cycles,261
-mipg_enc,bench_idle_end_ns,3357
-mipg_enc,bench_idle_start_ns,637.1
+mipg_enc,bench_half_detail_interval_7,262
+mipg_enc,bench_half_detail_tile_cycles,261.14
+mipg_enc,bench_idle_end_ns,3380.8
+mipg_enc,bench_idle_start_ns,660.8
 mipg_enc,bench_lanes,4
-mipg_enc,bench_quarter_end_ns,11625.8
+mipg_enc,bench_quarter_end_ns,11628.3
 mipg_enc,bench_quarter_start_ns,169.6
 mipg_enc,bench_quarter_tile_cycles,1032.8
 mipg_enc,bench_regions_7711_interval_1,261
@@ -74,10 +74,10 @@ mipg_enc,bench_regions_7711_interval_3,261
 mipg_enc,bench_regions_7711_interval_4,261
 mipg_enc,bench_regions_7711_interval_5,261
 mipg_enc,bench_regions_7711_interval_6,261
-mipg_enc,bench_regions_7711_interval_7,261
-mipg_enc,bench_regions_7711_tile_cycles,261
+mipg_enc,bench_regions_7711_interval_7,262
+mipg_enc,bench_regions_7711_tile_cycles,261.14
 mipg_enc,bench_tile_cycles,261
-mipg_enc,bench_workload_end_ns,3325.8
+mipg_enc,bench_workload_end_ns,3322.1
 mipg_enc,bench_workload_start_ns,233.3
 mipg_enc,cell_area_um2,4435.51
 mipg_enc,core_area_um2,11547.4
@@ -86,7 +86,7 @@ mipg_enc,excepted_endpoints,0
 mipg_enc,exceptions,2
 mipg_enc,hold_slack_ns,0.007839
 mipg_enc,period_ns,0.68
-mipg_enc,power_mw,25.005
+mipg_enc,power_mw,25.0263
 mipg_enc,setup_slack_ns,0.023452
 mipg_enc,synth_cells,20653
 mipg_enc,timed_endpoints,29680
