@@ -15,6 +15,10 @@ OWN_PARTITION ?=
 OWN_PIN    := taskset -c $(OWN_CPUS)
 OWN_PYTHON := $(OWN_PIN) openroad -python -no_splash -exit
 
+# The timer of the hand-off read-back's netlist sessions: the layout tool,
+# whose timer writes the hand-off Liberty (Project checks, "Hand-off views")
+HANDOFF_TIMER := laypnr
+
 # $(call own_report,LOG,COMMAND): run, keep the log and print it without
 # the tool's info lines. Only exit 0 with PASS as the last line passes, so
 # that a crash or a run cut short still ends as FAIL.
