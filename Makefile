@@ -94,7 +94,7 @@ HANDOFF_WORK   ?= $(OWN_DIR)/handoff
 HANDOFF_JOBS   ?= 3
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_CHECK   = $(OWN_PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_DIR) \
-    --partition-views $(BUILD)/mipg_enc/abstract --jobs $(HANDOFF_JOBS)
+    --partition-views $(BUILD)/mipg_enc/abstract --jobs $(HANDOFF_JOBS) --netlist-timer $(HANDOFF_TIMER)
 
 .PHONY: handoff-check handoff-check-selftest
 handoff-check:

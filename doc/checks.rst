@@ -546,6 +546,22 @@ item. It checks that
   cell alone. 44 are timed in the functional mode (memory read and write
   ports, pass-through in and out, AHB-Lite) and 8 in the shift mode (scan),
   each with the mode's hand-off constraints less their reference registers.
+  The Liberty side is read by plain OpenSTA, as an integrator would read it.
+  The netlist side is timed by the layout tool's timer, the one that writes
+  the Liberty, so that the two sides differ by the model alone.
+
+The netlist side moved to the layout tool's timer after the layout with
+the free tree's leaf sizing (top-50) failed on one pin. Its delay
+calculation speeds up a gate whose inputs share a net and switch together;
+plain OpenSTA takes the arc of one input switching alone. The read-response
+skid buffer's ``AO32x1`` takes its data on A2 and A3 from one net, and its
+falling delay there is 21.3 ps in the layout tool's timer against 32.1 ps in
+plain OpenSTA at SS. The Liberty, written by the layout tool, carried the
+shorter delay, so its hold slack for ``mem_rd_rsp_data[0]`` was 11.1 ps
+under plain OpenSTA's netlist figure (tolerance 10.3 ps), and 0.4 ps from the
+layout tool's own figure on the same netlist. For the hold of an input,
+the shorter delay is the pessimistic one. Run record "Free-running clock
+tree: leaf buffers", section "Hand-off read-back on top-50".
 
 The worst setup and hold slack of each path must agree within 5 ps plus 1%
 of the path's delay inside the block. The model looks its arcs up in tables

@@ -1,15 +1,20 @@
-"""Read-back of the top's hand-off views, each in a fresh session of an open tool.
+"""Read-back of the top's hand-off views, each in a fresh session of a tool.
 
-usage: openroad -python -exit scripts/handoff_check.py [--handoff DIR] [--partition-views DIR]
-           [--work DIR] [--jobs N] [--python PYTHON] [--view NAME=FILE ...] [--only PART,...]
+usage: openroad -python -exit scripts/handoff_check.py --netlist-timer PROGRAM [--handoff DIR]
+           [--partition-views DIR] [--work DIR] [--jobs N] [--python PYTHON] [--view NAME=FILE ...]
+           [--only PART,...]
 
 OpenROAD reads the LEF, KLayout the GDS, OpenSTA the netlist, Liberty,
-SPEF and SDC. Every item prints one line, ok or FAULT, and the check fails
-on any fault, on a view that is missing and on a session that does not
-finish. --view replaces one view of the folder, for example a copy of the
-LEF with one pin renamed:
+SPEF and SDC as an integrator would. The boundary paths of the routed
+netlist, against which the Liberty's arcs are compared, are timed by
+PROGRAM, the timer that wrote the Liberty (the make target names it). Every
+item prints one line, ok or FAULT, and the check fails on any fault, on a
+view that is missing and on a session that does not finish. --view
+replaces one view of the folder, for example a copy of the LEF with one
+pin renamed:
 
-    openroad -python -exit scripts/handoff_check.py --only lef --view mipg.lef=build/own/renamed.lef
+    openroad -python -exit scripts/handoff_check.py --netlist-timer PROGRAM --only lef \
+        --view mipg.lef=build/own/renamed.lef
 
 The parts are files, lef, gds, liberty, spef, sdc (with the netlist's link)
 and timing.
@@ -360,13 +365,13 @@ def check_liberty(report, corner, path, ports):
 
 # OpenSTA sessions
 
-def run_sta(work, name, settings, threads):
-    """One OpenSTA session with scripts/handoff_timing.tcl; its log's lines."""
+def run_sta(work, name, settings, threads, program="sta"):
+    """One session of a timer with scripts/handoff_timing.tcl; its log's lines."""
     log = os.path.join(work, f"{name}.log")
     environment = dict(os.environ, **settings)
     with open(log, "w") as out:
         try:
-            subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", TIMING_SCRIPT],
+            subprocess.run([program, "-no_init", "-no_splash", "-threads", str(threads), "-exit", TIMING_SCRIPT],
                            env=environment, stdout=out, stderr=subprocess.STDOUT, timeout=3600)
         except subprocess.TimeoutExpired:
             out.write("ERROR session timed out\n")
@@ -375,7 +380,7 @@ def run_sta(work, name, settings, threads):
 
 def session_faults(lines, name):
     """Faults of a session: an error, or no closing line."""
-    faults = [line for line in lines if line.startswith(("ERROR", "Error"))]
+    faults = [line for line in lines if line.startswith(("ERROR", "Error", "[ERROR"))]
     if not lines or lines[-1] != "session done":
         faults.append(f"session {name} did not finish")
     return faults
@@ -514,6 +519,8 @@ def main():
     parser.add_argument("--python", default=os.environ.get("PYTHON_EXE", "python3"))
     parser.add_argument("--view", action="append", default=[], metavar="NAME=FILE")
     parser.add_argument("--only", default=",".join(PARTS))
+    parser.add_argument("--netlist-timer", required=True, metavar="PROGRAM",
+                        help="the timer that times the routed netlist: the one that wrote the Liberty")
     args = parser.parse_args()
     parts = set(args.only.split(","))
     if not parts <= set(PARTS):
@@ -555,6 +562,7 @@ def main():
     write_wrapper(wrapper, ports)
     netlist = {"NETLIST": views[f"{LEVEL}.v"], "TOP": LEVEL}
     sessions = {}
+    programs = {}
     if {"sdc", "spef"} & parts:
         # Each mode's constraints as written, on the netlist with the
         # parasitics of TT or FF, which no other session reads
@@ -581,10 +589,17 @@ def main():
                     LIBERTY=" ".join(driver_liberty(corner) + [views[f"{LEVEL}_{corner}.lib"]]),
                     NETLIST=wrapper, TOP=f"{LEVEL}_boundary", SDC=sdc, PATHS=path_file)
             if {"timing", "spef"} & parts:
+                # The routed netlist is timed by the timer that wrote the
+                # Liberty. Its delay calculation speeds up a gate whose
+                # inputs share a net and switch together, where plain
+                # OpenSTA takes the single-input arc (10 ps on an AO32x1 at
+                # SS): the reference would then differ from the model by the
+                # timer, not by the model.
                 sessions[f"netlist_ss_{mode}"] = dict(netlist, LIBERTY=" ".join(kit_liberty("ss") + [partition["ss"]]),
                                                       SPEF=views[f"{LEVEL}_ss.spef"], SDC=sdc, PATHS=path_file)
+                programs[f"netlist_ss_{mode}"] = args.netlist_timer
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        running = {name: pool.submit(run_sta, args.work, name, settings, args.threads)
+        running = {name: pool.submit(run_sta, args.work, name, settings, args.threads, programs.get(name, "sta"))
                    for name, settings in sessions.items()}
         logs = {name: job.result() for name, job in running.items()}
 
