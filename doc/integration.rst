@@ -14,6 +14,15 @@ latest routed build, top-46, and its encoder, and from their sign-off on
 the clean-checkout build of the same layout (clean-2: top-signoff-9 and
 enc-signoff-14).
 
+These notes describe release 1.0 (top-46). The later layout top-50 differs
+only in the buffers of the free-running clock tree's leaves (run record
+"Free-running clock tree: leaf buffers"): on it the ``clk`` registers'
+mean arrival is 432.3 ps at SS and 224.4 ps at FF (spread 36.8 and 20.9
+ps), the earliest macro pin 173.3 and 94.0 ps, the port registers lie
+within 20.5 ps of the mean at SS and 9.9 ps at FF, and ``hclk`` is as on
+top-46 within 1 ps (clock report on top-50). The pins, outline, grid and
+chains are the same.
+
 Outline and pins
 ----------------
 

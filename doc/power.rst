@@ -12,7 +12,9 @@ activity from the testbench. SRAM power is reported apart from it.
 
 Every figure here comes from run top-46 and its encoder, on the routed
 netlists of both levels with their extracted SPEF, unless another run is
-named. Top-46 has the RTL of top-40 (the README gives the commits). Its
+named. The current layout is top-50, whose clock tree step gives the light
+leaves of the free-running tree a smaller buffer; its totals are under
+"Free-running tree leaves (top-50)" at the end. Top-46 has the RTL of top-40 (the README gives the commits). Its
 flow clocks each SRAM inside its own window with no hold cell on an SRAM
 input, gives the input ports the smallest LVT buffer and spaces the
 pass-through repeaters 150 um apart. The level totals are those of the power
@@ -288,3 +290,51 @@ These were not run: power at SS or FF or at 100 C (leakage there was not
 analysed), glitch power (the simulation has no cell delays), the encoders
 by unit, any SRAM model beyond the kit's typical Liberty, and on top-46 the
 gating and Vt-mix checks and the sign-off command's power check.
+
+Free-running tree leaves (top-50)
+---------------------------------
+
+On top-46, 93 leaf buffers of the free-running tree were BUFx12f that drove
+one to four clock gates over less than 25 um. Top-50 swaps 101 light leaves
+to the BUFx4 where the clock at their sinks moves by at most 10 ps (run
+record "Free-running clock tree: leaf buffers"). Same bench runs, windows
+and annotation (829,762 pins, none without activity). Figures in mW:
+
+============================= ======== ======== ========
+All levels                    Full     Quarter  Idle
+============================= ======== ======== ========
+top-46                        107.79   42.03    15.69
+top-50                        106.69   41.31    15.01
+top-50, share of full load    .        38.7%    14.1%
+clock group, top-50           38.03    14.57    3.94
+SRAMs (estimate), top-50      50.65    17.17    1.81
+============================= ======== ======== ========
+
+The free tree's buffers draw 2.23 mW at idle on top-50, against 2.90 mW
+on top-46. Idle is 14.1% of full load, still 0.2 point short of the aim of
+13.9% or less. The tables by group and by unit above were not made again
+for top-50.
+
+A report of each instance's power at idle on top-50 (the same netlist,
+SPEF and idle activity, read in one session of the timer) shows where the
+largest part that the flow still sets lies. The read-response pins carry
+new data in every cycle, and the path from each of them to its two skid
+registers holds delay cells:
+
+========================================================== ===== =====
+Read-response path at idle (top-50)                        Cells mW
+========================================================== ===== =====
+input buffers of ``mem_rd_rsp_data``                       501   0.45
+delay cells between the pins and the skid registers        3,297 0.73
+skid buffer logic and registers, eight groups              2,337 0.79
+========================================================== ===== =====
+
+The delay cells are hold padding. The port budget takes a minimum input
+delay of 0 ps from the mean clock arrival, and the 5% derate puts the
+skid registers' late clock about 17 ps after their middle arrival at FF,
+where they sit 7 ps before the mean (234 against 241 ps). Each path
+therefore needs more delay at FF, with the repair margin of 10 ps, than the
+input buffer and the skid buffer's mux give. Clocking these registers
+earlier, within the clock check's window of 30 ps around the mean, would
+take part of this padding away. That was not tried. The pass-through's
+inputs carry 779 such cells (0.27 mW) for the same reason.

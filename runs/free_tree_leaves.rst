@@ -127,10 +127,60 @@ fault of the hand-off read-back, so ``make signoff`` ended with 2
 (13:38 UTC, 1 h 50 min after its start). The record that this run wrote
 stays in its clone: the committed record is top-46's.
 
+First decision
+--------------
+
+The sizing was then kept in the flow but switched off: its settings became
+comments in ``flow/mipg.cfg``, and with them off the top rebuilt top-46
+byte for byte (top-51, final DEFs of both levels compared).
+
+Cause of the hand-off fault
+---------------------------
+
+The two sides of the read-back were timed by different timers. The
+Liberty is written by the layout tool, and the check timed the routed
+netlist in plain OpenSTA. On the path of ``mem_rd_rsp_data[0]`` the two
+differ in one cell, the skid buffer's ``AO32x1`` (``_333_``), whose inputs A2
+and A3 are driven by the same net. The layout tool's delay calculation
+speeds up a gate whose inputs switch together, and plain OpenSTA takes the
+arc of one input switching alone. Its falling delay at SS, on top-50's
+hand-off netlist and SPEF:
+
+.. code-block:: text
+
+   plain OpenSTA      1.84  21.35  32.08  130.18 v g_rsp_group[0].u_rsp_skid._333_/Y (AO32x1_ASAP7_75t_L)
+   layout tool        1.84  20.13  21.25  119.36 v g_rsp_group[0].u_rsp_skid._333_/Y (AO32x1_ASAP7_75t_L)
+                      Inputs that switch together: delay -10.12, slew -2.46
+
+The rising delay differs by 0.1 ps, which is why only the fall was off.
+Timed by the layout tool on the same netlist, the hold slack of that pin
+is -322.14 ps for a falling input and -310.58 ps for a rising one; the
+Liberty gives -322.49 and -310.92. The model therefore reproduces its
+own timer within 0.4 ps, and the 11.1 ps came from the reference. For the
+hold of an input, the shorter delay is the pessimistic side.
+
+The read-back now times the routed netlist with the layout tool's timer,
+the one that writes the Liberty, and still reads the Liberty in plain
+OpenSTA, as an integrator would (commits 67ff760 and e311eda). Results,
+52 paths each:
+
+============================== ================ ================
+Layout                         Largest gap, old Largest gap, new
+============================== ================ ================
+top-46 (release 1.0, clean-3)  5.8 ps           2.3 ps
+top-50                         11.1 ps (fault)  2.7 ps
+============================== ================ ================
+
+The memory write and AHB-Lite gaps of 5.4 to 5.8 and 4.8 ps fell to 0.9
+and 0.4 ps as well, so the same effect had been part of them. The
+self-test of the read-back (``make handoff-check-selftest``) still fails
+each of its five bad inputs with its own fault on top-50's views, among
+them the Liberty whose arcs to ``pt_out_data[0]`` are 10% longer (62.4 ps
+apart against 11.3).
+
 Decision
 --------
 
-The sizing therefore stays in the flow but off: its settings are comments
-in ``flow/mipg.cfg``, and with them off the top rebuilds top-46 byte for
-byte (top-51, final DEFs of both levels compared). Setting them again
-rebuilds top-50. The idle aim stays open at top-46's 14.6%.
+The sizing is switched on again in ``flow/mipg.cfg`` (commit 66ab3ee), so
+the flow builds top-50. Idle is 14.1% of full load, still 0.2 point short
+of the aim of 13.9% or less.
