@@ -595,6 +595,11 @@ AHB-Lite          14    4.8
 scan (shift)      8     0.9
 ================= ===== ================
 
+That table was made with the netlist timed in plain OpenSTA. In the
+clean-checkout run of top-50 (clean-5), with the netlist timed by the
+layout tool, every item passed and the largest gap was 2.7 ps, on the
+pass-through inputs; top-46's views give 2.3 ps the same way.
+
 The views that the step wrote before (at the same build) failed, with no TT
 Liberty or SPEF and no constraints of either mode, and with a LEF that
 blocked M8 and M9 and made VDD and VSS pins of the whole grid from M1 up.

@@ -159,3 +159,52 @@ scan shift cycles (top / encoder)         4,367 / 3,279              same       
 flat timing, SS setup / FF hold (ps)      +18.8 / +6.5               same       yes
 hand-off read-back                        52 paths, at most 5.8 ps   same       yes
 ========================================= ========================== ========== =====
+
+Clean-5: top-50
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+66ab3ee, which switches the free tree's leaf sizing on again (run record
+"Free-running clock tree: leaf buffers"), with an empty build folder
+mounted at ``build/`` and pinned to eight cores (``taskset -c 0-7 make -j
+2 signoff``). It started at 14:51 and ended at 16:45 UTC with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS mipg_enc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mipg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS  slack        36 of 36 items passed, 1193 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+
+The final DEFs of both levels equal those of top-50, and the figures that
+the run recorded equal clean-4's record (``runs/signoff.csv``, committed
+from this run). Every project check passed, the hand-off read-back among
+them, now with the netlist timed by the layout tool (run record
+"Free-running clock tree: leaf buffers", "Cause of the hand-off fault").
+The project's equivalence proofs ran on the same build afterwards (``make
+eq-enc eq-top``, four proofs, each EQUIVALENT, exit 0).
+
+========================================= ========================== ==========================
+Figure                                    clean-5 (top-50)           clean-3 (top-46)
+========================================= ========================== ==========================
+encoder setup / hold (ps)                 +23.5 / +7.8               +23.5 / +7.8
+top setup / hold (ps)                     +17.1 / +5.0               +26.9 / +8.2
+top power_mw (sign-off command)           203.21                     204.02
+top static drop                           1.63%                      1.63%
+full / quarter / idle load (mW)           106.69 / 41.31 / 15.01     107.79 / 42.03 / 15.69
+quarter and idle (% of full)              38.7 / 14.1                39.0 / 14.6
+four-state check                          687 checks, 0 unknown      687 checks, 0 unknown
+flops behind clock gates                  99.7% of 39,155            99.7% of 39,155
+SLVT share (top / encoder / all)          9.8% / 4.5% / 8.6%         10.1% / 4.5% / 8.8%
+utilization at the floorplan / placement  61.9% / 62.4%              61.9% / 62.4%
+floorplan check                           no fault                   no fault
+scan shift cycles (top / encoder)         4,367 / 3,279              4,367 / 3,279
+flat timing, SS setup / FF hold (ps)      +16.1 / +4.2               +18.8 / +6.5
+port registers off the mean, SS / FF (ps) 20.5 / 9.9                 24.8 / 13.2
+hand-off read-back                        52 paths, at most 2.7 ps   52 paths, at most 5.8 ps
+========================================= ========================== ==========================
+
+clean-3's read-back figure was made with the netlist timed in plain
+OpenSTA; timed by the layout tool, top-46's largest gap is 2.3 ps. The
+run took 1 h 54 min, the top's sign-off 77 minutes of it.

@@ -162,3 +162,5 @@ top-50,mipg,4,final,15.1,0.0,4.6,,0,80838,,112618,free_tree_leaves.rst
 top-51,mipg,4,final,25.3,0.0,3.8,,0,80838,,112618,free_tree_leaves.rst
 enc-signoff-15,mipg_enc,,signoff,23.5,0.0,7.8,,0,11547,,20653,free_tree_leaves.rst
 top-signoff-10,mipg,4,signoff,17.1,0.0,5.0,,0,80838,,112618,free_tree_leaves.rst
+enc-signoff-16,mipg_enc,,signoff,23.5,0.0,7.8,,0,11547,,20653,clean_signoff.rst
+top-signoff-11,mipg,4,signoff,17.1,0.0,5.0,,0,80838,,112618,clean_signoff.rst

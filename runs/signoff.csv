@@ -32,20 +32,20 @@ mipg,bench_regions_7711_tile_cycles,261.14
 mipg,bench_tile_cycles,261
 mipg,bench_workload_end_ns,3322.1
 mipg,bench_workload_start_ns,233.3
-mipg,cell_area_um2,23669.7
+mipg,cell_area_um2,23981.7
 mipg,core_area_um2,80838.1
 mipg,die_area_um2,82105.2
 mipg,excepted_endpoints,1216
 mipg,exceptions,14
-mipg,hold_slack_ns,0.008215
+mipg,hold_slack_ns,0.005034
 mipg,max_delays_ns,0.68
 mipg,period_ns,0.68
-mipg,power_mw,204.023
-mipg,setup_slack_ns,0.026852
+mipg,power_mw,203.214
+mipg,setup_slack_ns,0.017134
 mipg,synth_cells,112606
 mipg,tile_interval_excess_cycles,-11
 mipg,timed_endpoints,122530
-mipg,wire_length_um,1.39582e+06
+mipg,wire_length_um,1.39253e+06
 mipg_enc,bench_checker_interval_1,261
 mipg_enc,bench_checker_interval_2,261
 mipg_enc,bench_checker_interval_3,261
