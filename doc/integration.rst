@@ -14,9 +14,11 @@ latest routed build, top-46, and its encoder, and from their sign-off on
 the clean-checkout build of the same layout (clean-2: top-signoff-9 and
 enc-signoff-14).
 
-These notes describe release 1.0 (top-46). The later layout top-50 differs
-only in the buffers of the free-running clock tree's leaves (run record
-"Free-running clock tree: leaf buffers"): on it the ``clk`` registers'
+The current layout is top-50, signed off from a clean checkout as clean-5
+(top-signoff-11 and enc-signoff-16: setup +17.1 ps, hold +5.0 ps and 1.63%
+static drop at the top). It differs from top-46 only in the buffers of the
+free-running clock tree's leaves (run record "Free-running clock tree: leaf
+buffers"): on it the ``clk`` registers'
 mean arrival is 432.3 ps at SS and 224.4 ps at FF (spread 36.8 and 20.9
 ps), the earliest macro pin 173.3 and 94.0 ps, the port registers lie
 within 20.5 ps of the mean at SS and 9.9 ps at FF, and ``hclk`` is as on
@@ -434,8 +436,14 @@ tool (project checks, "Hand-off views"). It holds the LEF to the outline,
 pins, sides and layers of the floorplan, with the supply pins on M8 and M9
 and the obstructions on M1 to M7 alone, and it times 52 boundary paths on
 the SS Liberty against the routed netlist within 5 ps plus 1% of each
-path's delay. It passed on the views of top-46 rebuilt from a clean
-checkout (clean-2), with 5.8 ps as the largest gap.
+path's delay. The routed netlist is timed there by the layout tool, whose
+delay calculation speeds up a gate whose inputs share a net and switch
+together, as the Liberty does. Plain OpenSTA takes the single-input arc
+instead, so a netlist timed in it can read a hold slack up to about 10 ps
+better than the Liberty at such a gate (11.1 ps on ``mem_rd_rsp_data[0]``
+of top-50). The Liberty is the pessimistic side. The check passed on the
+views of top-50 rebuilt from a clean checkout (clean-5), with 2.7 ps as the
+largest gap.
 
 What the release does not cover
 -------------------------------
@@ -448,8 +456,8 @@ in the specification. Three items stay open, as the README gives them under
 ==================== ===========================================================
 Item                 Figure
 ==================== ===========================================================
-idle power           14.6% of full load (top-46), against the aim of at least
-                     one point under the specification's limit of 15%
+idle power           14.1% of full load (top-50, clean-5), against the aim of
+                     at least one point under the specification's limit of 15%
 surviving mutant     the request unit's lone-sector gate mutant survives the
                      bench, which cannot see it at the ports (testbench notes,
                      "Surviving mutants")
@@ -460,13 +468,13 @@ size                 153,912 synthesized standard cells over all levels (112,606
 ==================== ===========================================================
 
 A later change that adds switching on the free clock can break the idle
-limit, given its margin of 0.48 mW (power report, "What idle is made of").
+limit, given its margin of 0.99 mW on top-50 (15.01 against 16.00 mW; power
+report, "Free-running tree leaves (top-50)").
 
 These were not made or not checked:
 
-- Top-46 has no recorded run of the sign-off command yet, so the slack and
-  drop figures in these notes come from the earlier runs named beside
-  them.
+- The tables of these notes by clock, by SRAM and by power group were made
+  on top-46 and not again on top-50, except where top-50 is named.
 - The kit's SRAMs have no layout, so they are empty cells in the hand-off
   GDS, and the chip must merge their layout. Their timing views are typical
   only, derated by 10% each way, so the timing through the SRAMs and the
@@ -475,7 +483,8 @@ These were not made or not checked:
   flow was run to connect its bumps to them as the drop analysis assumes.
 - Antennas are not checked, because the kit's LEF has no antenna rules.
   Sign-off does not judge the DRC markers in the rules that stock ASAP7
-  blocks break too (189,656 markers in 13 rules on top-signoff-9). The rows
+  blocks break too (189,656 markers in 13 rules on top-signoff-9, 192,272
+  on top-signoff-11). The rows
   are closed with fill cells, and no metal fill is drawn.
 - No scan chain description and no test patterns go with the hand-off. The
   chain lengths and inversion of a routed netlist are written by
