@@ -208,3 +208,25 @@ hand-off read-back                        52 paths, at most 2.7 ps   52 paths, a
 clean-3's read-back figure was made with the netlist timed in plain
 OpenSTA; timed by the layout tool, top-46's largest gap is 2.3 ps. The
 run took 1 h 54 min, the top's sign-off 77 minutes of it.
+
+Clean-6: release 1.1
+--------------------
+
+With clean-5's record committed (commit 64ffc34), ``make signoff
+SIGNOFF_FLAGS=--release`` ran on a fresh clone of that commit, in the same
+way as clean-5, beside a local CI run on the remaining cores. It started at
+16:51 and ended at 19:06 UTC with exit 0:
+
+.. code-block:: text
+
+   PASS  record       47 of 47 items passed, 0 s
+   SIGNOFF PASS mipg_enc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       49 of 49 items passed, 0 s
+   SIGNOFF PASS mipg: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The final DEFs of both levels equal clean-5's. Every project check passed,
+and the FIGURE lines of the whole run, sorted, equal clean-5's line for line,
+so the table of clean-5 above stands for this run too. Commit 64ffc34 is
+tagged ``release-1.1``.
