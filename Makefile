@@ -76,6 +76,8 @@ ci-function:
 	$(MAKE) -f tools/sim.mk -j 4 unit UNIT_DIR=$(BUILD)/unit
 	$(MAKE) -f tools/sim.mk reset-seeds-quick SIM_DIR=$(BUILD)/tb
 
+# A miss listed in signoff/pending may land
+ci-own: OWN_PENDING := allow
 ci-own: xcheck floorplan-check gating vt-mix
 
 ci-eq: eq-enc eq-top

@@ -22,6 +22,11 @@ Target              Measures                                   Limit
                     tools
 =================== ========================================== ==========================
 
+A check that fails while its target name heads a row of
+``signoff/pending`` prints that row after ``FAIL``. It still fails, so
+``make signoff`` fails with it, but ``make ci-own`` lets a listed miss
+land, as sign-off does with its own pending rows.
+
 ``make own-checks`` runs the first five, which take about a minute
 together. ``make power-loads`` takes about 40 minutes, most of it in the
 simulator's activity runs and in OpenROAD's power reports of the top.
@@ -96,9 +101,10 @@ Floorplan check
 and the settings in ``flow/*.cfg`` to the rules of the floorplan
 description:
 
-* ``CORE_UTILIZATION`` is 62 at both levels, and the utilization at the
-  floorplan, with the cells grown by ``PLACEMENT_GROWTH`` as the sizing
-  rule counts them, lies in the band above.
+* ``CORE_UTILIZATION`` is 62 at both levels, and the starting utilization
+  of each level lies in the band above. It is counted on the netlist at
+  the floorplan, each flop at the area of its scan twin, with no allowance
+  for what placement adds, in the partition alone and over all levels.
 * ``MACRO_PLACE_HALO`` is 2.16 um at the top and 1.08 um in the partition,
   and no row or standard cell lies within that distance of a macro.
 * The partition's SRAMs are upright, flush with the west and east core
@@ -295,7 +301,8 @@ Failure on bad inputs
 ---------------------
 
 ``make own-selftest`` runs each check on a bad input and passes only when
-every one of them fails:
+every one of them fails, the floorplan check with the fault that its input
+carries:
 
 =================== ============================================= ===============================
 Check               Bad input                                     Seen
@@ -306,7 +313,7 @@ Check               Bad input                                     Seen
 ``vt-mix``          a stage with no DEF                           missing file, FAIL
 ``vt-mix``          every partition LVT cell swapped for SLVT     ``slvt_pct`` above 32, FAIL
 ``utilization``     the partition's DEF given as the top          wrong design, FAIL
-``floorplan-check`` the placed top with ``clk`` moved south       pin side fault, FAIL
+``floorplan-check`` the placed top with ``clk`` moved south       pin side fault for ``clk``, FAIL
 =================== ============================================= ===============================
 
 ``scripts/power_window.py`` fails on a log without its window, and

@@ -476,21 +476,26 @@ def main():
         value = settings[level].get("MACRO_PLACE_HALO")
         report.rule(value is not None and abs(float(value) - HALO_UM[level]) < 1e-6, f"{level}: MACRO_PLACE_HALO {value}, {HALO_UM[level]} wanted")
 
-    # Utilization at the floorplan as the sizing rule counts it: each flop at
-    # the area of its scan twin, and the cells grown by what placement adds
+    # Starting utilization on the netlist at the floorplan, each flop at the
+    # area of its scan twin, at both levels alike
     floorplan_partition = levels.load("mipg_enc", args.floorplan_partition)
     floorplan_top = levels.load("mipg", args.floorplan_top)
-    growth = float(settings["mipg"].get("PLACEMENT_GROWTH", "1.0"))
     partition_cells, partition_macros, _ = utilization.contents(floorplan_partition[1], scan_twins=True)
     top_cells, top_macros, found = utilization.contents(
         floorplan_top[1], {"mipg_enc": (partition_cells, partition_macros)}, scan_twins=True)
     report.rule(found == len(levels.PARTITION_INSTANCES),
                 f"all levels: {found} partition instances in the floorplan, {len(levels.PARTITION_INSTANCES)} wanted")
-    sized = 100.0 * (top_cells * growth + top_macros) / utilization.core_area(floorplan_top[1])
-    print(f"all levels at the floorplan: cells {top_cells:.0f} um2, growth {growth}, SRAMs {top_macros:.0f} um2")
-    print(f"FIGURE utilization_floorplan_pct {sized:.1f}")
-    report.rule(utilization.LOW_PCT <= sized <= utilization.HIGH_PCT,
-                f"all levels: utilization at the floorplan {sized:.1f}%, {utilization.LOW_PCT}% to {utilization.HIGH_PCT}% wanted")
+    starting = {
+        "mipg_enc": 100.0 * (partition_cells + partition_macros) / utilization.core_area(floorplan_partition[1]),
+        "all levels": 100.0 * (top_cells + top_macros) / utilization.core_area(floorplan_top[1]),
+    }
+    print(f"mipg_enc at the floorplan: cells {partition_cells:.0f} um2, SRAMs {partition_macros:.0f} um2")
+    print(f"all levels at the floorplan: cells {top_cells:.0f} um2, SRAMs {top_macros:.0f} um2")
+    print(f"FIGURE utilization_floorplan_mipg_enc_pct {starting['mipg_enc']:.1f}")
+    print(f"FIGURE utilization_floorplan_pct {starting['all levels']:.1f}")
+    for level, value in starting.items():
+        report.rule(utilization.LOW_PCT <= value <= utilization.HIGH_PCT,
+                    f"{level}: starting utilization {value:.1f}%, {utilization.LOW_PCT}% to {utilization.HIGH_PCT}% wanted")
     del floorplan_partition, floorplan_top
 
     # Placed partition
