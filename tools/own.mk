@@ -21,7 +21,11 @@ HANDOFF_TIMER := laypnr
 
 # $(call own_report,LOG,COMMAND): run, keep the log and print it without
 # the tool's info lines. Only exit 0 with PASS as the last line passes, so
-# that a crash or a run cut short still ends as FAIL.
+# that a crash or a run cut short still ends as FAIL. A failing check whose
+# target name heads a row of signoff/pending prints that row. It still
+# fails, unless OWN_PENDING is allow (continuous integration, where a
+# listed miss may land).
+OWN_PENDING ?=
 define own_report
 mkdir -p $(dir $(1)); \
 ( $(2) ) > $(1) 2>&1; rc=$$?; \
@@ -29,6 +33,8 @@ grep -v -E '^\[INFO|^OpenROAD|^Features|^This program|^Components|ORD-0039' $(1)
 last=$$(tail -n 1 $(1)); \
 if [ $$rc -eq 0 ] && [ "$$last" = PASS ]; then exit 0; fi; \
 if [ "$$last" != FAIL ]; then echo FAIL; fi; \
+row=$$(grep -E '^$@[[:space:]]' signoff/pending 2>/dev/null | head -n 1); \
+if [ -n "$$row" ]; then echo "listed in signoff/pending: $$row"; if [ "$(OWN_PENDING)" = allow ]; then exit 0; fi; fi; \
 exit 1
 endef
 
@@ -128,18 +134,21 @@ $(OWN_DIR)/faults/all_slvt.def: build/mipg_enc/place/mipg_enc.def
 	sed -E 's/^( *- [^ ]+ [A-Za-z0-9_]+_ASAP7_75t)_L /\1_SL /' $< > $@
 
 own-selftest: $(OWN_DIR)/faults/clk_south.def $(OWN_DIR)/faults/all_slvt.def
-	@for run in \
-	    "xcheck XCHECK_ARGS=+skip_reset=hresetn OWN_DIR=$(OWN_DIR)/faults" \
-	    "xcheck XCHECK_ARGS=+skip_reset=rst_n OWN_DIR=$(OWN_DIR)/faults" \
-	    "gating OWN_TOP=build/mipg_enc/place/mipg_enc.def OWN_DIR=$(OWN_DIR)/faults" \
-	    "vt-mix OWN_STAGE=missing OWN_DIR=$(OWN_DIR)/faults" \
-	    "vt-mix OWN_PARTITION=$(OWN_DIR)/faults/all_slvt.def OWN_DIR=$(OWN_DIR)/faults" \
-	    "utilization OWN_TOP=build/mipg_enc/place/mipg_enc.def OWN_DIR=$(OWN_DIR)/faults" \
-	    "floorplan-check OWN_TOP=$(OWN_DIR)/faults/clk_south.def OWN_DIR=$(OWN_DIR)/faults"; do \
+	@for entry in \
+	    ".;xcheck XCHECK_ARGS=+skip_reset=hresetn OWN_DIR=$(OWN_DIR)/faults" \
+	    ".;xcheck XCHECK_ARGS=+skip_reset=rst_n OWN_DIR=$(OWN_DIR)/faults" \
+	    ".;gating OWN_TOP=build/mipg_enc/place/mipg_enc.def OWN_DIR=$(OWN_DIR)/faults" \
+	    ".;vt-mix OWN_STAGE=missing OWN_DIR=$(OWN_DIR)/faults" \
+	    ".;vt-mix OWN_PARTITION=$(OWN_DIR)/faults/all_slvt.def OWN_DIR=$(OWN_DIR)/faults" \
+	    ".;utilization OWN_TOP=build/mipg_enc/place/mipg_enc.def OWN_DIR=$(OWN_DIR)/faults" \
+	    "^FAULT mipg: pin sides .*clk on south;floorplan-check OWN_TOP=$(OWN_DIR)/faults/clk_south.def OWN_DIR=$(OWN_DIR)/faults"; do \
+	  expected=$${entry%%;*}; run=$${entry#*;}; \
 	  if $(MAKE) --no-print-directory $$run > $(OWN_DIR)/faults/last.log 2>&1; then \
 	    echo "selftest: '$$run' passed on a bad input"; exit 1; \
+	  elif ! grep -q -E "$$expected" $(OWN_DIR)/faults/last.log; then \
+	    echo "selftest: '$$run' failed without '$$expected'"; exit 1; \
 	  else \
-	    echo "selftest: '$$run' failed as it must: $$( (grep -E '^(FAULT|ERROR|UNKNOWN)' $(OWN_DIR)/faults/last.log; grep '^FIGURE' $(OWN_DIR)/faults/last.log | tail -n 1) | head -n 1)"; \
+	    echo "selftest: '$$run' failed as it must: $$( (grep -E '^(FAULT|ERROR|UNKNOWN)' $(OWN_DIR)/faults/last.log | grep -E "$$expected"; grep '^FIGURE' $(OWN_DIR)/faults/last.log | tail -n 1) | head -n 1)"; \
 	  fi; \
 	done
 	@echo PASS
