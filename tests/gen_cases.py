@@ -539,6 +539,29 @@ def case_flat_8x4():
                "The metadata bases sit just below a 64K-sector line.", 0)
 
 
+def zero_tiles(width, height, raw_of):
+    """Tiles of zero pixels, block (bx, by) raw where raw_of(bx, by) holds and code 0 elsewhere."""
+    raw = (model.RAW_CODE, bytes(model.SECTORS_PER_BLOCK * SECTOR_BYTES))
+    return {tile: [raw if raw_of(block % 8, block // 8) else (0, b"") for block in range(64)]
+            for tile in range(width * height)}
+
+
+def case_zero_raw(name, raw_of, description):
+    width, height = 8, 2
+    job = model.Job(width, height, *default_bases())
+    write_case(name, job, zero_tiles(width, height, raw_of),
+               description + " Every pixel is 0, so every output block takes one sector.", 0)
+
+
+def case_one_fault(name, seed, fault, description):
+    rng = random.Random(seed)
+    image = natural_image(rng, 1, 1, 3.0)
+    tiles = encode_image(image, 1, 1)
+    tiles[0][27] = fault(rng)
+    job = model.Job(1, 1, *default_bases())
+    write_case(name, job, tiles, description, 1)
+
+
 CASES = {
     "workload": case_workload,
     "size_1x1": lambda: case_size("size_1x1", 1, 1, 201, 3.0),
@@ -552,6 +575,22 @@ CASES = {
     "code0_source": case_code0_source,
     "raw_and_flat": case_raw_and_flat,
     "flat_8x4": case_flat_8x4,
+    "raw_checker": lambda: case_zero_raw(
+        "raw_checker", lambda bx, by: (bx // 2 + by // 2) % 2 == 1,
+        "Regions with rx + ry odd (bank B) raw, regions with rx + ry even (bank A) at code 0."),
+    "raw_left": lambda: case_zero_raw(
+        "raw_left", lambda bx, by: bx < 4, "Blocks with bx < 4 raw, the right half at code 0."),
+    "raw_bottom": lambda: case_zero_raw(
+        "raw_bottom", lambda bx, by: by >= 4, "Blocks with by < 4 at code 0, the bottom half raw."),
+    "raw_top": lambda: case_zero_raw(
+        "raw_top", lambda bx, by: by < 4, "Blocks with by < 4 raw, the bottom half at code 0."),
+    "fault_code9": lambda: case_one_fault(
+        "fault_code9", 801, lambda rng: (9, b""),
+        "Natural content on a 1 x 1 surface with block 27 at code 9, every other block legal."),
+    "fault_width9": lambda: case_one_fault(
+        "fault_width9", 802, lambda rng: header_block(rng, 3, [9, 0, 0, 0]),
+        "Natural content on a 1 x 1 surface with block 27 under code 3 with a width of 9 in its header, "
+        "every other block legal."),
 }
 
 
