@@ -85,7 +85,10 @@
       "+test=fabric_reset +seed=5",
       "+test=ahb +seed=6",
       "+test=stalls +seed=7",
-      "+test=backlog +seed=8"
+      "+test=backlog +seed=8",
+      "+test=raw_detail +seed=9",
+      "+test=done_reset +seed=10",
+      "+test=done_timing +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

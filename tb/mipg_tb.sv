@@ -26,9 +26,15 @@ module mipg_tb;
     end
   end
 
+  // A test may stretch one hclk phase by hclk_shift to move hclk against clk
+  real         hclk_shift = 0.0;
+  real         hclk_stretch = 0.0;
+
   always begin
     if (clocks_on) begin
-      #(hclk_period / 2.0) hclk = ~hclk;
+      hclk_stretch = hclk_shift;
+      hclk_shift = 0.0;
+      #(hclk_period / 2.0 + hclk_stretch) hclk = ~hclk;
     end else begin
       #0.1;
     end
@@ -414,8 +420,9 @@ module mipg_tb;
   endtask
 
   // Tile intervals from the completion of each tile's level-1 data
-  task automatic tile_figures(string label, bit hold, bit each);
+  task automatic tile_figures(string label, bit hold, bit pairing, bit each);
     int count = u_mem.tile_count;
+    longint longest = 0;
     real mean;
     u_mem.tile_completions();
     for (int p = 0; p < count; p++) begin
@@ -431,19 +438,27 @@ module mipg_tb;
     for (int p = 0; p < count && verbose; p++) begin
       $display("%s: tile %0d done at cycle %0d", label, p, u_mem.tile_done[p]);
     end
-    for (int p = 1; p < count && each; p++) begin
-      $display("FIGURE %s_interval_%0d %0d", label, p, u_mem.tile_done[p] - u_mem.tile_done[p - 1]);
+    for (int p = 1; p < count; p++) begin
+      if (u_mem.tile_done[p] - u_mem.tile_done[p - 1] > longest) begin
+        longest = u_mem.tile_done[p] - u_mem.tile_done[p - 1];
+      end
+      if (each) begin
+        $display("FIGURE %s_interval_%0d %0d", label, p, u_mem.tile_done[p] - u_mem.tile_done[p - 1]);
+      end
     end
     mean = real'(u_mem.tile_done[count - 1] - u_mem.tile_done[0]) / real'(count - 1);
-    $display("%s: %0d tiles, first done at cycle %0d, last at %0d, mean interval %0.2f cycles, target %0d",
-             label, count, u_mem.tile_done[0], u_mem.tile_done[count - 1], mean, target_interval);
+    $display("%s: %0d tiles, first done at cycle %0d, last at %0d, mean interval %0.2f cycles, longest %0d, target %0d",
+             label, count, u_mem.tile_done[0], u_mem.tile_done[count - 1], mean, longest, target_interval);
     if (label == "workload") begin
       $display("FIGURE tile_cycles %0.2f", mean);
     end else begin
       $display("FIGURE %s_tile_cycles %0.2f", label, mean);
     end
-    if (hold) begin
+    if (pairing) begin
       u_mem.check_pairing();
+    end else if (hold) begin
+      $display("FIGURE %s_read_requests %0d", label, u_mem.requests_taken);
+      $display("FIGURE %s_single_requests %0d", label, u_mem.single_requests);
     end
     if (hold && mean > real'(target_interval)) begin
       report($sformatf("%s: mean tile interval %0.2f cycles misses the target of %0d (1024/LANES + 16)",
@@ -492,7 +507,7 @@ module mipg_tb;
     wait_job(job_cycles(), 1'b1);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     check_job(1'b1, 32'h0);
-    tile_figures("workload", 1'b1, 1'b0);
+    tile_figures("workload", 1'b1, 1'b1, 1'b0);
   endtask
 
   // Quarter load, each tile's data held back by four target intervals
@@ -507,7 +522,7 @@ module mipg_tb;
     wait_job(job_cycles(), 1'b1);
     $display("FIGURE quarter_end_ns %0.1f", $realtime);
     check_job(1'b1, 32'h0);
-    tile_figures("quarter", 1'b0, 1'b0);
+    tile_figures("quarter", 1'b0, 1'b0, 1'b0);
     u_mem.pace_cycles = 0;
   endtask
 
@@ -525,13 +540,37 @@ module mipg_tb;
   // Tiles with uneven detail, intervals printed one by one
   task automatic test_detail();
     memory_knobs(20, 40, 100, 100, 100, 100);
-    // At LANES = 8 the specification expects light-first banks to miss the interval
+    // At LANES = 8 the specification expects light-first and checkerboard banks to miss the interval
     run_job("half_detail", 1'b0);
-    tile_figures("half_detail", lanes == 4, 1'b1);
+    tile_figures("half_detail", lanes == 4, lanes == 4, 1'b1);
     run_job("checker", 1'b0);
-    tile_figures("checker", 1'b0, 1'b1);
+    tile_figures("checker", lanes == 4, lanes == 4, 1'b1);
     run_job("regions_7711", 1'b0);
-    tile_figures("regions_7711", 1'b1, 1'b1);
+    tile_figures("regions_7711", 1'b1, 1'b1, 1'b1);
+  endtask
+
+  // Raw blocks over code 0 blocks at the longest and the shortest read latency. A lone data
+  // sector may go alone when no partner follows, so the pairing bound does not apply.
+  task automatic test_raw_detail();
+    string names [3] = '{"raw_checker", "raw_left", "raw_bottom"};
+    int latencies [2] = '{40, 1};
+    foreach (names[i]) begin
+      foreach (latencies[j]) begin
+        memory_knobs(latencies[j], latencies[j], 100, 100, 100, 100);
+        run_job(names[i], 1'b0);
+        tile_figures($sformatf("%s_latency%0d", names[i], latencies[j]), lanes == 4, 1'b0, 1'b1);
+      end
+    end
+  endtask
+
+  // One case given by +case=NAME, intervals printed and nothing held
+  task automatic test_interval();
+    string name = "workload";
+    void'($value$plusargs("case=%s", name));
+    memory_knobs(20, 40, 100, 100, 100, 100);
+    run_job(name, 1'b0);
+    tile_figures(name, 1'b0, 1'b0, 1'b1);
+    $display("%s: %0d read requests, %0d with one sector", name, u_mem.requests_taken, u_mem.single_requests);
   endtask
 
   // Faulty and empty source blocks, with the interrupt off and on
@@ -714,6 +753,197 @@ module mipg_tb;
     write_reg(STATUS, ERR_ALL);
     write_reg(IRQ_STATUS, 32'h1);
     u_ahb.done_possible = 1'b0;
+    write_reg(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // rst_n in every cycle of the done handshake of a job with one faulty block, at several
+  // phases. DONE must come with ERR_DECODE, or the job is lost with ERR_START.
+  task automatic test_done_reset();
+    string names [2] = '{"fault_code9", "fault_width9"};
+    real phases [4] = '{0.1, 0.35, 0.6, 0.85};
+    int all_trials = 0;
+    int all_failures = 0;
+    memory_knobs(5, 5, 100, 100, 100, 100);
+    write_reg(IRQ_ENABLE, 32'h1);
+    foreach (names[n]) begin
+      int trials = 0;
+      int done = 0;
+      int lost = 0;
+      int done_clean = 0;
+      int other = 0;
+      bit over = 1'b0;
+      load(names[n]);
+      program_case();
+      for (int k = 0; !over && k < 40; k++) begin
+        over = 1'b1;
+        foreach (phases[f]) begin
+          logic [31:0] status;
+          logic [31:0] irq_status;
+          bit done_before;
+          bit good;
+          int polls = 0;
+          hclk_shift = hclk_period * real'(u_mem.next_random() % 1000) / 1000.0;
+          u_ahb.idle_cycles(2);
+          start_job();
+
+          // Edge E takes the last write
+          wait (u_mem.all_written === 1'b1);
+          repeat (k) @(posedge clk);
+          #(phases[f] * clk_period);
+          done_before = irq;
+          rst_n = 1'b0;
+          job_running = 1'b0;
+          u_ahb.job_active = 1'b0;
+          u_ahb.decode_error_possible = 1'b1;
+          u_mem.job_close();
+          #(9.0 * clk_period);
+          rst_n = 1'b1;
+
+          do begin
+            read_reg(STATUS, status);
+            polls = polls + 1;
+          end while ((status & (BUSY | CORE_RESET)) != 0 && polls < 400);
+          read_reg(IRQ_STATUS, irq_status);
+          read_reg(STATUS, status);
+          trials = trials + 1;
+          good = 1'b1;
+          if (irq_status[0] && status == ERR_DECODE) begin
+            done = done + 1;
+          end else if (!irq_status[0] && status == ERR_START) begin
+            lost = lost + 1;
+          end else if (irq_status[0] && !status[8]) begin
+            done_clean = done_clean + 1;
+            good = 1'b0;
+          end else begin
+            other = other + 1;
+            good = 1'b0;
+          end
+          if (verbose || !good) begin
+            $display("%s, rst_n %0.2f cycles after the last write, irq %b before: IRQ_STATUS %h STATUS %h",
+                     names[n], k + phases[f], done_before, irq_status, status);
+          end
+          expect_irq(irq_status[0], "irq after rst_n in the done handshake");
+
+          // Clear the flags as software would
+          write_reg(STATUS, ERR_ALL);
+          write_reg(IRQ_STATUS, 32'h1);
+          u_ahb.done_possible = 1'b0;
+          over = over & done_before;
+        end
+      end
+      if (!over) begin
+        report($sformatf("%s: DONE never seen before rst_n, 40 cycles after the last write", names[n]));
+      end
+      // One error a case, so that the counts of every case are printed
+      if (done_clean + other > 0) begin
+        report($sformatf("%s: %0d of %0d trials ended with DONE and no ERR_DECODE, %0d with other flags, expected DONE with ERR_DECODE or ERR_START alone",
+                         names[n], done_clean, trials, other));
+      end
+      $display("FIGURE %s_reset_trials %0d", names[n], trials);
+      $display("FIGURE %s_reset_done %0d", names[n], done);
+      $display("FIGURE %s_reset_lost %0d", names[n], lost);
+      $display("FIGURE %s_reset_done_without_error %0d", names[n], done_clean);
+      $display("FIGURE %s_reset_other %0d", names[n], other);
+      all_trials = all_trials + trials;
+      all_failures = all_failures + done_clean + other;
+      jobs_done = jobs_done + done;
+    end
+    $display("FIGURE done_reset_trials %0d", all_trials);
+    $display("FIGURE done_reset_failures %0d", all_failures);
+    write_reg(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Time from the job's last transfer to DONE (irq), and from DONE to the first STATUS read
+  // with BUSY 0, over small jobs at random offsets of hclk against clk
+  realtime irq_rise_time = 0.0;
+
+  always @(posedge irq) begin
+    irq_rise_time = $realtime;
+  end
+
+  task automatic test_done_timing();
+    string names [2] = '{"size_1x1", "size_1x5"};
+    real done_bound = 4.0 * clk_period + 3.0 * hclk_period;
+    real busy_bound = 4.0 * clk_period + 4.0 * hclk_period;
+    real done_worst = 0.0;
+    real busy_worst = 0.0;
+    memory_knobs(1, 40, 100, 100, 100, 100);
+    write_reg(IRQ_ENABLE, 32'h1);
+    for (int job = 0; job < 40; job++) begin
+      realtime started;
+      realtime last_transfer;
+      realtime busy_low_time = 0.0;
+      real done_latency;
+      real busy_latency;
+      bit busy_low = 1'b0;
+      int next_check;
+      int last_id;
+      longint start;
+      load(names[job % 2]);
+      program_case();
+      u_ahb.idle_cycles(1 + int'(u_mem.next_random() % 8));
+      hclk_shift = hclk_period * real'(u_mem.next_random() % 1000) / 1000.0;
+      u_ahb.idle_cycles(2);
+      started = $realtime;
+      start_job();
+
+      // STATUS in every hclk cycle, four reads in flight, until BUSY reads 0
+      start = clk_cycles;
+      next_check = u_ahb.push(1'b0, 2'd2, 1'b0, STATUS, 3'd2, 32'h0, 0, 0);
+      for (int i = 0; i < 3; i++) begin
+        last_id = u_ahb.push(1'b0, 2'd2, 1'b0, STATUS, 3'd2, 32'h0, 0, 0);
+      end
+      while (!busy_low && clk_cycles - start < job_cycles()) begin
+        u_ahb.wait_for(next_check);
+        if (!u_ahb.result_data[next_check % u_ahb.QUEUE][0]) begin
+          busy_low = 1'b1;
+          busy_low_time = u_ahb.result_address_time[next_check % u_ahb.QUEUE];
+        end else begin
+          last_id = u_ahb.push(1'b0, 2'd2, 1'b0, STATUS, 3'd2, 32'h0, 0, 0);
+          next_check = next_check + 1;
+        end
+      end
+      u_ahb.wait_for(last_id);
+      job_running = 1'b0;
+      u_ahb.job_active = 1'b0;
+      u_ahb.config_writable = 1'b1;
+      if (!busy_low) begin
+        report($sformatf("job %0d on case %s: BUSY still 1 after %0d clk cycles", job, names[job % 2], job_cycles()));
+        finish_bench();
+      end
+      if (!u_mem.all_written) begin
+        report($sformatf("BUSY fell with %0d of %0d output sectors written", u_mem.writes_taken, u_mem.expected_count));
+      end
+
+      last_transfer = u_mem.last_write_time > u_mem.last_response_time ? u_mem.last_write_time : u_mem.last_response_time;
+      if (irq_rise_time <= started) begin
+        report($sformatf("job %0d on case %s: BUSY read 0 with no DONE", job, names[job % 2]));
+      end else begin
+        done_latency = irq_rise_time - last_transfer;
+        busy_latency = busy_low_time - irq_rise_time;
+        if (verbose) begin
+          $display("job %0d on %s: DONE %0.3f ns after the last transfer, BUSY 0 %0.3f ns after DONE",
+                   job, names[job % 2], done_latency, busy_latency);
+        end
+        if (done_latency > done_worst) done_worst = done_latency;
+        if (busy_latency > busy_worst) busy_worst = busy_latency;
+        if (done_latency > done_bound + 0.001) begin
+          report($sformatf("job %0d on %s: DONE %0.3f ns after the last write and read response, bound %0.3f ns (4 clk and 3 hclk cycles)",
+                           job, names[job % 2], done_latency, done_bound));
+        end
+        if (busy_latency < 0.0) begin
+          report($sformatf("job %0d on %s: BUSY read 0 %0.3f ns before DONE", job, names[job % 2], -busy_latency));
+        end else if (busy_latency > busy_bound + 0.001) begin
+          report($sformatf("job %0d on %s: BUSY read 0 %0.3f ns after DONE, bound %0.3f ns (4 clk and 4 hclk cycles)",
+                           job, names[job % 2], busy_latency, busy_bound));
+        end
+      end
+      check_job(1'b1, 32'h0);
+    end
+    $display("FIGURE done_latency_worst_ns %0.3f", done_worst);
+    $display("FIGURE done_latency_bound_ns %0.3f", done_bound);
+    $display("FIGURE busy_latency_worst_ns %0.3f", busy_worst);
+    $display("FIGURE busy_latency_bound_ns %0.3f", busy_bound);
     write_reg(IRQ_ENABLE, 32'h0);
   endtask
 
@@ -1011,6 +1241,10 @@ module mipg_tb;
       "ahb": begin cycle_limit = 12000; test_ahb(); end
       "stalls": begin cycle_limit = 35000; test_stalls(); end
       "backlog": begin cycle_limit = 120000; test_backlog(); end
+      "raw_detail": begin cycle_limit = 40000; test_raw_detail(); end
+      "done_reset": begin cycle_limit = 250000; test_done_reset(); end
+      "done_timing": begin cycle_limit = 150000; test_done_timing(); end
+      "interval": begin cycle_limit = 60000; test_interval(); end
       default: report($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -37,6 +37,7 @@ module mipg_tb_ahb (
   logic [31:0] result_data [0:QUEUE-1];
   bit          result_error [0:QUEUE-1];
   bit          result_aborted [0:QUEUE-1];
+  realtime     result_address_time [0:QUEUE-1];
   int          pushed = 0;
   int          issued = 0;
   int          completed = 0;
@@ -364,6 +365,7 @@ module mipg_tb_ahb (
           slot = address_id % QUEUE;
           data_valid = 1'b1;
           data_id = address_id;
+          result_address_time[slot] = $realtime;
           data_cycles = 0;
           other_phase = queue_other[slot];
           other_wait = queue_wait[slot];

@@ -70,6 +70,8 @@ module mipg_tb_mem #(
   int           single_requests = 0;
   longint       first_request_cycle = -1;
   longint       tile_done [0:MAX_TILES-1];
+  realtime      last_write_time = 0.0;
+  realtime      last_response_time = 0.0;
 
   // Knobs, set by the test between jobs
   int           latency_min = 20;
@@ -344,6 +346,8 @@ module mipg_tb_mem #(
     requests_taken = 0;
     single_requests = 0;
     first_request_cycle = -1;
+    last_write_time = 0.0;
+    last_response_time = 0.0;
     all_written = (expected_count == 0);
     job_open = 1'b1;
   endfunction
@@ -489,6 +493,7 @@ module mipg_tb_mem #(
       writes_taken = writes_taken + 1;
     end
     write_cycle[index] = cycle;
+    last_write_time = $realtime;
     if (writes_taken == expected_count) begin
       all_written = 1'b1;
     end
@@ -572,6 +577,7 @@ module mipg_tb_mem #(
         void'(pending_mask.pop_front());
         void'(pending_release.pop_front());
         beats_taken = beats_taken + 1;
+        last_response_time = $realtime;
       end
       if (wr0_taken) begin
         take_write(0, wr0_addr, wr0_data);
