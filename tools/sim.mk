@@ -8,7 +8,8 @@ SIM_BENCH   ?= tb/mipg_tb_mem.sv tb/mipg_tb_ahb.sv tb/mipg_tb_pt.sv tb/mipg_tb.s
 SIM_FILES    = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
 # Runs and their plusargs
-SIM_RUNS = workload quarter idle detail faults sizes1 sizes2 core_reset fabric_reset ahb stalls backlog
+SIM_RUNS = workload quarter idle detail faults sizes1 sizes2 core_reset fabric_reset ahb stalls backlog \
+           raw_detail done_reset done_timing
 ARGS_workload     = +test=workload
 ARGS_quarter      = +test=quarter
 ARGS_idle         = +test=idle
@@ -21,6 +22,9 @@ ARGS_fabric_reset = +test=fabric_reset +seed=5
 ARGS_ahb          = +test=ahb +seed=6
 ARGS_stalls       = +test=stalls +seed=7
 ARGS_backlog      = +test=backlog +seed=8
+ARGS_raw_detail   = +test=raw_detail +seed=9
+ARGS_done_reset   = +test=done_reset +seed=10
+ARGS_done_timing  = +test=done_timing +seed=11
 SIM_PERIOD        = +period_ns=0.68
 
 .PHONY: sim vsim vsim-build reset-seeds reset-seeds-quick
