@@ -165,3 +165,4 @@ top-signoff-10,mipg,4,signoff,17.1,0.0,5.0,,0,80838,,112618,free_tree_leaves.rst
 enc-signoff-16,mipg_enc,,signoff,23.5,0.0,7.8,,0,11547,,20653,clean_signoff.rst
 top-signoff-11,mipg,4,signoff,17.1,0.0,5.0,,0,80838,,112618,clean_signoff.rst
 top-release-2,mipg,4,signoff (release),17.1,0.0,5.0,,0,80838,,112618,clean_signoff.rst
+lanes8-intervals,mipg,4/8,bench,,,,,,,,,lanes8_intervals.rst
