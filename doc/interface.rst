@@ -70,8 +70,10 @@ address is undefined. Responses return in request order. The L2 holds a
 response that the block does not accept. The block may have any number of
 reads outstanding. Each read sector of a job is requested exactly once.
 
-Both write ports write whole sectors. Each output sector is written once per
-job. Writes to different sectors may come in any order, on either port.
+Both write ports write whole sectors. Write port 0 carries the data sectors
+of level N+1, and write port 1 those of levels N+2 and N+3 and the metadata
+sectors of all three levels. Each output sector is written once per job.
+Writes to different sectors may come in any order on each port.
 
 Reset of the L2 link
 ~~~~~~~~~~~~~~~~~~~~
@@ -151,7 +153,8 @@ that BUSY follows the job as described below. A read in the cycle after a
 write to the same register returns the new value. When the hardware sets a
 status bit in the same cycle as software clears it, the bit is set.
 
-irq is IRQ_STATUS.DONE and IRQ_ENABLE.DONE_EN, from a register.
+irq equals IRQ_STATUS.DONE and IRQ_ENABLE.DONE_EN in every cycle and is
+driven by a flop.
 
 Job rules
 ~~~~~~~~~
@@ -175,13 +178,20 @@ while a job started before an hresetn is still running.
 
 DONE is set when the core reports the job finished while the request is
 still high. ERR_DECODE is set at the same time if any block of the job had
-a code or header fault. A job abandoned by rst_n sets ERR_START and no DONE.
+a code or header fault. DONE is set at most 5 clk and 3 hclk cycles after
+the job's last write is accepted and its last read response taken, and
+BUSY reads 0 at most 3 clk and 2 hclk cycles after DONE. A job that rst_n
+abandons while the request is high sets ERR_START and no DONE.
 
 Throughput
 ----------
 
-With the read port taking one request a cycle and answering each within 40
-cycles, and each write port accepting one sector a cycle, a source tile
-with its three output levels completes every ``1024/LANES + 16`` cycles
-when the source and output blocks average 2:1 (four sectors a block) or
-better and each bank of a tile averages 2:1.
+At LANES = 4, the value built, with the read port taking one request a
+cycle and answering each within 40 cycles, and each write port accepting
+one sector a cycle, a source tile with its three output levels completes
+every ``1024/LANES + 16`` = 272 cycles when its source and output blocks
+average 2:1 (four sectors a block) or better, wherever the detail lies.
+The interval is measured as the mean time between the completions of
+consecutive source tiles of a job, a tile completing when its last level
+N+1 data sector has been accepted. LANES = 8 is legal but not built, and
+its intervals are given in the specification ("Fetch order").
