@@ -157,9 +157,11 @@ at the right or bottom edge of the surface) get code 0, and none of their
 sectors is written. Every metadata sector of every output level is written
 exactly once per job, and whole.
 
-Writes to different sectors may come in any order on either port, also a
-metadata sector ahead of the data sectors of its blocks. Every sector of the
-job has been accepted by the L2 before the done interrupt is raised.
+Level N+1 data goes over write port 0, and the data of levels N+2 and N+3
+and every metadata sector over write port 1. Writes to different sectors
+may come in any order on each port, also a metadata sector ahead of the
+data sectors of its blocks. Every sector of the job has been accepted by
+the L2 before the done interrupt is raised.
 
 Job control
 -----------
@@ -177,7 +179,8 @@ write. The request then falls at the core within three clk cycles of the
 copy, so a copy taken from half-reset registers is never used.
 
 When the job has finished (the last metadata sector sent, both encoders
-idle and every write port empty), the core raises the acknowledge level.
+idle, every write port empty and every requested sector received), the
+core raises the acknowledge level.
 The fabric sees it, sets the DONE interrupt status and drops the request.
 The core then drops the acknowledge. A job that ends while the request is
 already low (after an hresetn) ends without an acknowledge. BUSY reads 1
@@ -214,10 +217,15 @@ rst_n, START pending    The fabric sees the core's reset, clears the request,
 (not yet copied)        sets ERR_START and clears BUSY. No job runs.
 rst_n, job running      The job is abandoned. Sectors already accepted stay
                         written, and the rest are not written. The fabric clears
-                        the request and BUSY and sets ERR_START. No DONE.
-rst_n, during done      The acknowledge is lost with the core's state. If
-handshake               the fabric had already seen it, DONE stands, and
-                        otherwise the job ends as above.
+                        the request and BUSY and sets ERR_START if its request
+                        is still high (not after an hresetn). No DONE.
+rst_n, during done      The acknowledge is lost with the core's state. If the
+handshake               fabric sees the acknowledge no later than the core's
+                        reset, DONE stands, and ERR_DECODE comes with it
+                        whenever the job had a faulty block, because the core
+                        keeps its decode error flag through rst_n and clears
+                        it only when it copies the configuration of the next
+                        job. Otherwise the job ends as above.
 hresetn, core idle      The fabric registers return to their reset values.
 hresetn, START pending  The request falls. If the core had copied the
                         configuration, it sees the fall within its four-cycle
@@ -243,7 +251,7 @@ Unit            Module         Job
 =============== ============== ==================================================
 AHB slave       mipg_ahb       fabric registers, BUSY, done interrupt
 Crossing        mipg_cdc       request and acknowledge levels, reset states,
-                               busy level, error flags, through mipg_sync
+                               busy level, through mipg_sync
 Control         mipg_ctl       configuration copy and check, job sequencing,
                                unit clock enables, port enable after reset
 Request unit    mipg_rq        tile walk, metadata fetch into the source
@@ -340,13 +348,19 @@ need them. Sector ``s`` of a ``c``-sector block has the need time
 ``floor(8s/c)`` cycles into that block's decode. At LANES = 4 the second
 block of a decoder (block ``d+2``) adds 8. Among the region's blocks the
 sector with the smallest need time goes first, ties to the lower block.
-Consecutive sectors are paired two to a beat, across block, region and tile
-boundaries, so odd sector counts waste no beat. A lone data sector waits at
-most 31 cycles for a partner and then goes alone, because the decoders may
-be waiting for it while the regions behind it carry no data. A lone
-metadata sector goes at once. Responses return in order, and a beat is
-taken only when both of its sectors have room in their decoders' input
-queues (8 sectors each).
+Consecutive sectors are paired two to a beat across block, region and tile
+boundaries, the earlier one in sector 0, so odd sector counts waste no beat.
+A data sector left alone at the head of the request unit's sector queue
+waits for a partner only while the next region is ready and carries data,
+and either that region is being taken or no region is in emission and the
+sector's decoder still has at least seven block descriptors queued at
+LANES = 4 (six at LANES = 8). When that region follows the sector's own
+directly, the queue leaves at least 48 cycles of blocks ahead of the
+sector's block, more than the read port's 40 cycles. Otherwise the sector
+goes alone, in the cycle it is left alone or in the cycle the wait ends. A
+lone metadata sector always goes at once. Responses return in order, and a
+beat is taken only when both of its sectors have room in their decoders'
+input queues (8 sectors each).
 
 At LANES = 4 the port always keeps up: a region takes 16 decode cycles,
 and even a raw region (32 sectors) needs only 16 beats, so the interval holds
@@ -478,15 +492,18 @@ Only level signals cross, each through a two-flop mipg_sync:
 Signal            Direction    Use
 ================= ============ ===============================================
 start request     hclk to clk  four-phase pair with the acknowledge
-acknowledge       clk to hclk  job finished, error flags stable while it is 1
+acknowledge       clk to hclk  job finished, decode error flag valid with it
 core busy         clk to hclk  BUSY, not reset by hresetn
 core reset        clk to hclk  STATUS.CORE_RESET, clears the request
 fabric reset      hclk to clk  clears the acknowledge
 ================= ============ ===============================================
 
-The configuration registers and the error flags cross as qualified data:
-the configuration is stable while the request is high (writes are refused
-while BUSY), and the error flags are stable while the acknowledge is high.
+The configuration registers and the core's decode error flag cross as
+qualified data. The configuration is stable while the request is high
+(writes are refused while BUSY). The decode error flag changes only while
+the core runs a job, before the acknowledge rises, and at the next
+configuration copy, after the fabric has taken the acknowledge and dropped
+the request.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
