@@ -130,11 +130,12 @@ module mipg_ctl #(
     end
   end
 
-  // Decode error flag, stable from the end of the job until the next copy
+  // Decode error flag, stable from the end of the job until the next copy.
+  // rst must not clear it: an acknowledge already in the fabric's
+  // synchronizer can still be taken after the core reset, and the fabric
+  // then samples this flag with it.
   always @(posedge clk) begin
-    if (rst) begin
-      err_decode <= 1'b0;
-    end else if (state == IDLE && req_rise) begin
+    if (state == IDLE && req_rise && !rst) begin
       err_decode <= 1'b0;
     end else if (state == RUN && |dec_err) begin
       err_decode <= 1'b1;

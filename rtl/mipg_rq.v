@@ -425,6 +425,7 @@ module mipg_rq #(
   wire        first_any = |first_hot;
   wire        second_any = |second_hot;
   wire [2:0]  sector_free;
+  wire [3:0]  bd_free [0:NDEC-1];
   wire [3:0]  bd_free_min;
   wire        tile_room;
   wire        pair_leaving;
@@ -503,20 +504,41 @@ module mipg_rq #(
   assign sector_free = 3'd4 - sf_count;
 
   // Beat forming
-  // A lone data sector waits for a partner while more regions are on the
-  // way, so odd sector counts cost no beat. We bound the wait, because the
-  // decoders can stall on that very sector while the regions behind it hold
-  // no data and fill the descriptor FIFOs. A lone metadata sector goes out
-  // at once, since the next tile's code reads may wait for it. Two metadata
-  // sectors never share a beat, because the metadata buffer holds one sector.
+  // A lone data sector waits for a partner only while one is sure to come
+  // before its decoder can need it. Either the next region carries data and
+  // is taken in this cycle, so its first sector follows at once, or that
+  // region has not been taken yet, no region has been taken since the
+  // sector's own, and its decoder still has LONE_DEPTH descriptors queued.
+  // The sector's block is then among the last two in that queue, and a
+  // decoder spends at least eight cycles on a block, so it has at least 48
+  // cycles of blocks before it, more than the read port's 40 cycles of
+  // latency. Once a region has been taken behind the sector (the port may
+  // have held it while regions without data went by), or the queue runs
+  // lower, the sector goes alone. A lone metadata sector goes at once,
+  // since the next tile's code reads may wait for it. Two metadata sectors
+  // never share a beat, because the metadata buffer holds one sector.
 
-  localparam [4:0] LONE_WAIT = 5'd31;
+  integer d;
 
-  reg  [6:0] record_count;
-  reg  [4:0] lone_age;
-  wire       data_coming = walk_on || (ring_count != 3'd0) || read_on || (region_held != 2'd0)
-                           || region_valid || emit_valid;
-  wire       lone_go = sf_head0[27] || !data_coming || (lone_age == LONE_WAIT);
+  localparam [3:0] LONE_DEPTH = WIDE ? 4'd6 : 4'd7;
+
+  reg  [6:0]      record_count;
+  reg  [NDEC-1:0] bd_deep;
+  reg             taken_behind;
+  always @(*) begin
+    for (d = 0; d < NDEC; d = d + 1) begin
+      bd_deep[d] = (bd_free[d] <= BD_DEPTH - LONE_DEPTH);
+    end
+  end
+
+  // While a sector waits alone nothing is taken from emission, so the
+  // region is taken at once exactly when it has room and emission is done.
+  wire       next_has_data = region_valid && (|load_vec);
+  wire       emit_empty = !emit_valid || (emit_vec == 32'd0);
+  wire       region_room_now = (bd_free_min >= bd_need) && (!region_first || tile_room);
+  wire       partner_next = next_has_data && emit_empty && region_room_now;
+  wire       partner_later = next_has_data && !emit_valid && !taken_behind && bd_deep[sf_head0[26:25]];
+  wire       lone_go = sf_head0[27] || !(partner_next || partner_later);
   wire       beat_room = (!rdq_valid || rdq_ready) && (record_count != 7'd64);
   wire       both_md = sf_head0[27] && sf_head1[27];
   wire       beat_pair = (sf_count >= 3'd2) && !both_md;
@@ -526,11 +548,14 @@ module mipg_rq #(
   assign pair_leaving = beat_room && beat_pair;
   wire [2:0] sf_read = beat_issue ? (beat_pair ? 3'd2 : 3'd1) : 3'd0;
 
+  // A region taken in the cycle of the newest data sector, or later
   always @(posedge clk) begin
-    if (rst || job_start || (sf_count != 3'd1) || beat_issue) begin
-      lone_age <= 5'd0;
-    end else if (lone_age != LONE_WAIT) begin
-      lone_age <= lone_age + 5'd1;
+    if (rst || job_start) begin
+      taken_behind <= 1'b0;
+    end else if (take_first) begin
+      taken_behind <= region_take;
+    end else if (region_take) begin
+      taken_behind <= 1'b1;
     end
   end
 
@@ -626,7 +651,6 @@ module mipg_rq #(
   wire       next_md = (next_head[2:0] == DEST_MD) || (next_head[5:3] == DEST_MD);
   reg        next_room;
 
-  integer d;
   always @(*) begin
     next_room = next_exists && !(next_md && md_busy_next);
     for (d = 0; d < NDEC; d = d + 1) begin
@@ -715,7 +739,6 @@ module mipg_rq #(
 
   assign tile_room = (tile_free_count != 4'd0);
 
-  wire [3:0] bd_free [0:NDEC-1];
   reg  [3:0] bd_free_least;
   assign bd_free_min = bd_free_least;
 
@@ -790,8 +813,7 @@ module mipg_rq #(
   wire read_moving = read_go || sram_ce || read_stage1 || read_stage2;
   wire region_moving = region_valid && !emit_valid && (bd_free_min >= bd_need) && (!region_first || tile_room);
   wire emit_moving = ((emit_valid || (md_owed != 3'd0)) && (sf_count <= 3'd2)) || (emit_valid && (emit_vec == 32'd0));
-  wire lone_moving = (sf_count == 3'd1) ? (lone_age != LONE_WAIT) : (lone_age != 5'd0);
-  wire beat_moving = ((sf_count != 3'd0) && (record_count != 7'd64)) || rdq_valid || lone_moving;
+  wire beat_moving = ((sf_count != 3'd0) && (record_count != 7'd64)) || rdq_valid;
   wire rsp_moving = md_busy || (dq_push0 != {NDEC{1'b0}}) || (dq_push1 != {NDEC{1'b0}});
 
   assign busy = walk_moving || read_moving || region_moving || emit_moving || beat_moving || rsp_moving;
