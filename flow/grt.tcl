@@ -40,6 +40,20 @@ global_route -congestion_iterations 100 -congestion_report_file $build/grt/conge
 # Repair on the routed estimate, then route the changes
 estimate_parasitics -global_routing
 repair_design
+
+# Hold first, with the pass-through input legs free. Setup repair cannot
+# pad those legs, and a hold miss on one makes it take its whole repair
+# back: on the mended request unit's top, 211 hold misses down to -5.9 ps
+# at pass-through stage 1 threw away a setup repair from -51.4 to +16.5 ps.
+unset_dont_use $hold_delay_cells
+if {$level eq "mipg"} {
+    release_pass_through_inputs
+}
+repair_timing -hold -hold_margin 0
+if {$level eq "mipg"} {
+    hold_pass_through_inputs
+}
+set_dont_use $hold_delay_cells
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 unset_dont_use $hold_delay_cells
 if {$level eq "mipg"} {
