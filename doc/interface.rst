@@ -180,7 +180,7 @@ DONE is set when the core reports the job finished while the request is
 still high. ERR_DECODE is set at the same time if any block of the job had
 a code or header fault. DONE is set at most 5 clk and 3 hclk cycles after
 the job's last write is accepted and its last read response taken, and
-BUSY reads 0 at most 3 clk and 2 hclk cycles after DONE. A job that rst_n
+BUSY reads 0 at most 4 clk and 4 hclk cycles after DONE. A job that rst_n
 abandons while the request is high sets ERR_START and no DONE.
 
 Throughput

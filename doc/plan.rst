@@ -351,25 +351,38 @@ sector with the smallest need time goes first, ties to the lower block.
 Consecutive sectors are paired two to a beat across block, region and tile
 boundaries, the earlier one in sector 0, so odd sector counts waste no beat.
 A data sector left alone at the head of the request unit's sector queue
-waits for a partner only while the next region is ready and carries data,
-and either that region is being taken or no region is in emission and the
+waits for a partner only while one is sure to come before its decoder can
+need it. That holds while the next region carries data and is taken in the
+same cycle, so that its first sector follows at once, or while that region
+is not yet taken, no region has been taken since the sector's own, and the
 sector's decoder still has at least seven block descriptors queued at
-LANES = 4 (six at LANES = 8). When that region follows the sector's own
-directly, the queue leaves at least 48 cycles of blocks ahead of the
-sector's block, more than the read port's 40 cycles. Otherwise the sector
-goes alone, in the cycle it is left alone or in the cycle the wait ends. A
-lone metadata sector always goes at once. Responses return in order, and a
+LANES = 4 (six at LANES = 8). The sector's block is then among the last two
+in that queue, so the decoder has at least 48 cycles of blocks ahead of it,
+more than the read port's 40 cycles. The sector goes alone in the first
+cycle in which neither holds. A lone metadata sector always goes at once. Responses return in order, and a
 beat is taken only when both of its sectors have room in their decoders'
 input queues (8 sectors each).
 
 At LANES = 4 the port always keeps up: a region takes 16 decode cycles,
 and even a raw region (32 sectors) needs only 16 beats, so the interval holds
 for every tile. At LANES = 8 a region takes 8 decode cycles, and the port can
-run ahead of the decoders only by their input queues. A tile that averages
-2:1 but whose regions in a bank are light first and heavy last (flat top
-half, detailed bottom half) then takes about 156 cycles against 144, and a
-tile with its detail on one colour of the checkerboard about 171. This is one
-of the reasons for the choice of LANES recorded with the trial synthesis.
+run ahead of the decoders only by their input queues. A 2:1 tile then takes
+up to about 190 cycles against 144, as measured at a read latency of 40
+(run record "Tile intervals at LANES = 8 with the mended request unit"):
+
+========================================================== ======
+Tile content                                               Cycles
+========================================================== ======
+raw regions on one colour of the checkerboard, code 0 else 189
+codes 7 and 1 on the two colours of the checkerboard       174
+raw top half over a code 0 bottom half                     166
+codes 7 and 1 in the two halves, light regions first       157
+raw left half, code 0 right half                           152
+natural content, or regions of 7, 7, 1 and 1 sectors       133
+========================================================== ======
+
+This is one of the reasons for the choice of LANES recorded with the trial
+synthesis.
 
 Encoder
 ~~~~~~~
