@@ -84,27 +84,38 @@ Measured averages
 
 The table gives the average sectors per block over the covered blocks of
 each level, the lowest and highest source bank average over all tiles
-(Banks), the source sectors read (Reads) and the size of the case on disk.
-Two sectors per block is 4:1 and four sectors is 2:1.
+(Banks), the source sectors read (Reads) and the size of the case on disk
+(KB of 1,024 bytes). ``gen_cases.py`` prints these figures for each case it
+writes, and the case's ``README.txt`` repeats all but the size. Two sectors
+per block is 4:1 and four sectors is 2:1.
 
-============ ===== ===== ====== ==== ==== ==== ========== ===== ===
-Case         Tiles Error Source N+1  N+2  N+3  Banks      Reads KB
-============ ===== ===== ====== ==== ==== ==== ========== ===== ===
-workload     16    0     3.85   3.76 3.95 4.19 3.69..3.97 3956  396
-half_detail  8     0     4.00   1.17 1.38 1.75 4.00..4.00 2056  169
-checker      8     0     4.00   1.12 1.62 1.75 1.00..7.00 2056  169
-regions_7711 8     0     4.00   1.37 1.75 1.75 4.00..4.00 2056  172
-faults       6     1     3.35   3.98 5.25 8.00 3.19..3.56 1291  141
-code0_source 4     0     2.08   2.83 3.19 8.00 0.91..3.88 537   62
-size_1x1     1     0     3.88   3.88 4.25 5.00 3.88..3.88 249   26
-size_1x5     5     0     3.64   3.58 4.00 4.60 3.53..3.75 1170  119
-size_5x1     5     0     3.64   3.64 4.05 4.40 3.53..3.72 1169  119
-size_9x3     27    0     2.60   2.75 3.19 3.93 2.47..2.69 4512  467
-raw_and_flat 4     0     4.50   4.50 4.38 3.75 1.00..8.00 1156  116
-============ ===== ===== ====== ==== ==== ==== ========== ===== ===
+================ ===== ===== ====== ==== ==== ==== ========== ===== ===
+Case             Tiles Error Source N+1  N+2  N+3  Banks      Reads KB
+================ ===== ===== ====== ==== ==== ==== ========== ===== ===
+workload         16    0     3.85   3.76 3.95 4.19 3.69..3.97 3956  396
+half_detail      8     0     4.00   1.17 1.38 1.75 4.00..4.00 2056  169
+checker          8     0     4.00   1.12 1.62 1.75 1.00..7.00 2056  169
+regions_7711     8     0     4.00   1.37 1.75 1.75 4.00..4.00 2056  172
+faults           6     1     3.35   3.98 5.25 8.00 3.19..3.56 1291  141
+code0_source     4     0     2.08   2.83 3.19 8.00 0.91..3.88 537   62
+size_1x1         1     0     3.88   3.88 4.25 5.00 3.88..3.88 249   26
+size_1x5         5     0     3.64   3.58 4.00 4.60 3.53..3.75 1170  119
+size_5x1         5     0     3.64   3.64 4.05 4.40 3.53..3.72 1169  119
+size_9x3         27    0     2.60   2.75 3.19 3.93 2.47..2.69 4512  467
+raw_and_flat     4     0     4.50   4.50 4.38 3.75 1.00..8.00 1156  116
+flat_8x4         32    0     1.00   1.00 1.00 1.00 1.00..1.00 2080  209
+raw_checker      16    0     4.00   1.00 1.00 1.00 0.00..8.00 4112  330
+raw_left         16    0     4.00   1.00 1.00 1.00 4.00..4.00 4112  330
+raw_bottom       16    0     4.00   1.00 1.00 1.00 4.00..4.00 4112  330
+raw_top          16    0     4.00   1.00 1.00 1.00 4.00..4.00 4112  330
+fault_code9      1     1     3.72   4.06 5.00 8.00 3.72..3.72 239   26
+fault_width9     1     1     3.83   4.25 5.25 8.00 3.81..3.84 246   27
+lone_sector_gaps 40    0     1.37   2.17 5.28 8.00 0.03..3.16 3537  471
+================ ===== ===== ====== ==== ==== ==== ========== ===== ===
 
-The whole of ``tests/cases`` is about 2.0 MB. Level N+3 of the workload is
+The whole of ``tests/cases`` is about 4.1 MB. Level N+3 of the workload is
 one partly covered tile of 16 blocks, so its average (67 sectors) rests on
-few blocks and sits slightly above 2:1. In faults and code0_source, level
-N+3 is raw because zero blocks (from faults or code 0) meet textured blocks
-inside one N+3 block.
+few blocks and sits slightly above 2:1. In faults, code0_source,
+fault_code9, fault_width9 and lone_sector_gaps, level N+3 is raw because
+zero blocks (from faults or code 0) meet textured blocks inside one N+3
+block.

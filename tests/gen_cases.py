@@ -562,6 +562,75 @@ def case_one_fault(name, seed, fault, description):
     write_case(name, job, tiles, description, 1)
 
 
+def bank_regions():
+    """Regions (rx, ry) in the decoders' order: bank A by rank, then bank B."""
+    order = []
+    for bank in (0, 1):
+        regions = [(rx, ry) for ry in range(4) for rx in range(4) if (rx + ry) % 2 == bank]
+        regions.sort(key=lambda region: (region[0] & 1) | (region[1] & 1) << 1
+                     | (region[0] >> 1) << 2 | (region[1] >> 1) << 3)
+        order += regions
+    return order
+
+
+def lone_region(rng, decoder, code, second):
+    """Region blocks (d = 0 to 3) with an odd sector count, the last in need order for decoder.
+
+    The block of code c is block d = decoder, or d = decoder + 2 with second set. An even
+    code gets a code 1 block as the other decoder's first block, whose one sector is needed
+    first.
+    """
+    blocks = [(0, b"")] * 4
+    blocks[decoder + 2 * second] = block_of_code(rng, code)
+    if code % 2 == 0:
+        blocks[1 - decoder] = block_of_code(rng, 1)
+    return blocks
+
+
+def case_lone_gaps(name, seed, width, height):
+    """Groups of a heavy region, a region that ends in a lone sector and 1 to 7 regions without data.
+
+    At LANES = 4 a region adds two descriptors to each decoder's queue of 8, so a code 1 block
+    as a decoder's first block with three empty regions behind sits at the head of a full
+    queue. Those groups fill the rest of the surface, for both decoders in turn.
+    """
+    rng = random.Random(seed)
+    background = [rng.randrange(110, 150) for _ in range(3)] + [rng.randrange(180, 220)]
+    empty = [(0, b"")] * 4
+
+    def group(decoder, code, gap):
+        return ([[dithered_block(rng, background, 7) for _ in range(4)],
+                 lone_region(rng, decoder, code, (code + gap) % 2)] + [empty] * gap)
+
+    regions = []
+    for gap in range(1, 8):
+        for code in range(1, 8):
+            for decoder in (1, 0):
+                regions += group(decoder, code, gap)
+    decoder = 1
+    while len(regions) < 16 * width * height:
+        regions += group(decoder, 1, 3)
+        decoder = 1 - decoder
+
+    order = bank_regions()
+    tiles = {}
+    for position, (tile_x, tile_y) in enumerate(model.walk_order(width, height)):
+        blocks = [None] * 64
+        for rank, (rx, ry) in enumerate(order):
+            region = regions[16 * position + rank]
+            for d in range(4):
+                blocks[(2 * ry + d // 2) * 8 + 2 * rx + d % 2] = region[d]
+        tiles[tile_y * width + tile_x] = blocks
+    job = model.Job(width, height, *default_bases())
+    write_case(name, job, tiles,
+               "Groups of regions in the decoders' order: one at code 7, one with an odd sector count "
+               "whose last sector belongs to decoder 1 or 0 (a block of code 1 to 7 as the decoder's first "
+               "or second block, with a code 1 block in the other decoder for an even code), then 1 to 7 "
+               "regions at code 0. Every pairing of gap, code and decoder occurs once. Groups with a code 1 "
+               "first block and three regions at code 0 behind, for each decoder in turn, fill the rest of "
+               "the surface.", 0)
+
+
 CASES = {
     "workload": case_workload,
     "size_1x1": lambda: case_size("size_1x1", 1, 1, 201, 3.0),
@@ -591,6 +660,7 @@ CASES = {
         "fault_width9", 802, lambda rng: header_block(rng, 3, [9, 0, 0, 0]),
         "Natural content on a 1 x 1 surface with block 27 under code 3 with a width of 9 in its header, "
         "every other block legal."),
+    "lone_sector_gaps": lambda: case_lone_gaps("lone_sector_gaps", 901, 8, 5),
 }
 
 
