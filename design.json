@@ -88,7 +88,8 @@
       "+test=backlog +seed=8",
       "+test=raw_detail +seed=9",
       "+test=done_reset +seed=10",
-      "+test=done_timing +seed=11"
+      "+test=done_timing +seed=11",
+      "+test=lone_sectors +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -241,6 +241,30 @@ module mipg_tb;
     end
   end
 
+  // Read-request silence while source sectors are unread, watched in the lone_sectors run
+  localparam int SILENCE_LIMIT = 2000;
+  bit          silence_watch = 1'b0;
+  longint      silence_cycles = 0;
+  longint      silence_longest = 0;
+
+  always @(posedge clk) begin
+    if (silence_watch && job_running && !u_mem.all_written && mem_rd_req_valid !== 1'b1 &&
+        u_mem.reads_taken < u_mem.source_count - u_mem.skipped_count) begin
+      silence_cycles = silence_cycles + 1;
+      if (silence_cycles > silence_longest) begin
+        silence_longest = silence_cycles;
+      end
+      if (silence_cycles > SILENCE_LIMIT) begin
+        report($sformatf("read path hung: no read request offered for %0d cycles, case %s: %0d of %0d source sectors read, %0d of %0d output sectors written",
+                         SILENCE_LIMIT, u_mem.case_name, u_mem.reads_taken, u_mem.source_count - u_mem.skipped_count,
+                         u_mem.writes_taken, u_mem.expected_count));
+        finish_bench();
+      end
+    end else begin
+      silence_cycles = 0;
+    end
+  end
+
   // Register access
   task automatic read_reg(logic [7:0] address, output logic [31:0] data);
     u_ahb.read(address, data);
@@ -560,6 +584,36 @@ module mipg_tb;
         run_job(names[i], 1'b0);
         tile_figures($sformatf("%s_latency%0d", names[i], latencies[j]), lanes == 4, 1'b0, 1'b1);
       end
+    end
+  endtask
+
+  // Lone data sectors ahead of regions without data, with the read-request port throttled.
+  // Every sector may go in a request of its own, so a job may need NS requests, and at p%
+  // readiness a request waits 100/p cycles on average. The limit gives each 1.5 times that,
+  // on top of the usual six target intervals a tile.
+  task automatic test_lone_sectors();
+    string name = "lone_sector_gaps";
+    int ready [3] = '{5, 20, 100};
+    foreach (ready[i]) begin
+      longint start;
+      longint limit;
+      string label = $sformatf("%s_ready%0d", name, ready[i]);
+      memory_knobs(1, 40, ready[i], 100, 100, 100);
+      load(name);
+      program_case();
+      limit = job_cycles() + longint'(u_mem.source_count) * 150 / ready[i];
+      silence_longest = 0;
+      silence_watch = 1'b1;
+      start = clk_cycles;
+      start_job();
+      wait_job(int'(limit), 1'b0);
+      silence_watch = 1'b0;
+      $display("FIGURE %s_cycles %0d", label, clk_cycles - start);
+      $display("FIGURE %s_limit %0d", label, limit);
+      $display("FIGURE %s_read_requests %0d", label, u_mem.requests_taken);
+      $display("FIGURE %s_single_requests %0d", label, u_mem.single_requests);
+      $display("FIGURE %s_longest_silence %0d", label, silence_longest);
+      check_job(1'b1, 32'h0);
     end
   endtask
 
@@ -1244,6 +1298,7 @@ module mipg_tb;
       "raw_detail": begin cycle_limit = 40000; test_raw_detail(); end
       "done_reset": begin cycle_limit = 250000; test_done_reset(); end
       "done_timing": begin cycle_limit = 150000; test_done_timing(); end
+      "lone_sectors": begin cycle_limit = 400000; test_lone_sectors(); end
       "interval": begin cycle_limit = 60000; test_interval(); end
       default: report($sformatf("unknown test %s", test_name));
     endcase
