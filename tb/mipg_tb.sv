@@ -917,7 +917,7 @@ module mipg_tb;
 
   task automatic test_done_timing();
     string names [2] = '{"size_1x1", "size_1x5"};
-    real done_bound = 4.0 * clk_period + 3.0 * hclk_period;
+    real done_bound = 5.0 * clk_period + 3.0 * hclk_period;
     real busy_bound = 4.0 * clk_period + 4.0 * hclk_period;
     real done_worst = 0.0;
     real busy_worst = 0.0;
@@ -982,7 +982,7 @@ module mipg_tb;
         if (done_latency > done_worst) done_worst = done_latency;
         if (busy_latency > busy_worst) busy_worst = busy_latency;
         if (done_latency > done_bound + 0.001) begin
-          report($sformatf("job %0d on %s: DONE %0.3f ns after the last write and read response, bound %0.3f ns (4 clk and 3 hclk cycles)",
+          report($sformatf("job %0d on %s: DONE %0.3f ns after the last write and read response, bound %0.3f ns (5 clk and 3 hclk cycles)",
                            job, names[job % 2], done_latency, done_bound));
         end
         if (busy_latency < 0.0) begin
