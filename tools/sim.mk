@@ -9,7 +9,7 @@ SIM_FILES    = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
 # Runs and their plusargs
 SIM_RUNS = workload quarter idle detail faults sizes1 sizes2 core_reset fabric_reset ahb stalls backlog \
-           raw_detail done_reset done_timing
+           raw_detail done_reset done_timing lone_sectors
 ARGS_workload     = +test=workload
 ARGS_quarter      = +test=quarter
 ARGS_idle         = +test=idle
@@ -25,6 +25,7 @@ ARGS_backlog      = +test=backlog +seed=8
 ARGS_raw_detail   = +test=raw_detail +seed=9
 ARGS_done_reset   = +test=done_reset +seed=10
 ARGS_done_timing  = +test=done_timing +seed=11
+ARGS_lone_sectors = +test=lone_sectors +seed=12
 SIM_PERIOD        = +period_ns=0.68
 
 .PHONY: sim vsim vsim-build reset-seeds reset-seeds-quick
