@@ -28,8 +28,10 @@ Plan review
      - high
      - Banks split the regions as a checkerboard, so each bank carries about
        half of any tile's detail. See also E1.
-     - bench cases half_detail and checker, intervals printed, half_detail
-       held to the target
+     - bench cases half_detail and checker held to the target at
+       LANES = 4, and run raw_detail (raw regions on one colour of the
+       checkerboard and code 0 on the other, and two half-and-half
+       surfaces) at read latencies of 40 and 1
    * - R2
      - One header cycle per block gives 144 cycles per tile at LANES = 8
        with nothing left for bank switches, and 288 against 272 at
@@ -182,7 +184,8 @@ Second reading
        port always keeps up and the interval holds for every tile. The
        specification states the LANES = 8 limitation, and LANES is set by
        the trial synthesis.
-     - bench case half_detail, interval held to the target
+     - bench cases half_detail and checker and run raw_detail, intervals
+       held to the target at LANES = 4
    * - E2
      - After hresetn alone, BUSY reads 0 while the core still runs job 1.
        Software writes job 2 and START, and either job 1 takes job 2's
@@ -219,3 +222,42 @@ Second reading
        at least eight clk cycles, so the ports are quiet before it rises.
      - the bench memory model, which flags any port activity in the reset
        window, and rst_n in mid-job then a new job
+
+Faults seen at the ports after release
+--------------------------------------
+
+Two faults of the released design were shown by bench cases written
+against the interval and reset rules after its sign-off. Both were mended
+in the RTL and the top was laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - At LANES = 4 and a read latency of 40, tiles with raw regions on one
+       colour of the checkerboard and code 0 on the other take 279 to 280
+       cycles in steady state against 272. The last sector of bank B has no
+       partner and waits 31 cycles, because regions are still on the way,
+       although none of them carries data, and decoder 1 stalls on it.
+     - medium
+     - A lone data sector waits only while a partner is sure to come before
+       its decoder can need it (specification, "Fetch order").
+     - run raw_detail at read latencies of 40 and 1, and run lone_sectors with
+       the read-request port back-pressured behind lone sectors
+   * - P2
+     - A job with a faulty block, rst_n falling after its last write and
+       before the fabric takes the acknowledge: DONE is set with
+       ERR_DECODE 0 in about half of the reset positions, because the
+       core's reset cleared the flag while the acknowledge was still in the
+       fabric's synchronizer.
+     - high
+     - The decode error flag is cleared only at the next configuration
+       copy, so it is stable while the acknowledge is high.
+     - run done_reset, rst_n at every clk cycle of the handshake with code
+       and header faults

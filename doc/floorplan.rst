@@ -15,34 +15,40 @@ write ports, which sit above them.
 Sizing
 ------
 
-Both levels are sized by one rule. The core holds the standard cells,
-counted with the scan flops that replace the plain ones after the
-floorplan, and the SRAMs, at 62% utilization over all levels at the first
-placement::
+The specification asks for a starting utilization of 62%, with the outline
+fixed at RTL freeze. The starting utilization is counted on the netlist at
+the floorplan, with each ``DFFHQNx<n>`` at the area of its ``SDFHx<n>``
+scan twin, since scan flops replace the plain ones right after the
+floorplan, and with each partition instance at its own cells and SRAMs.
+
+The floorplan scripts size the cores by this rule, except that the top
+grows its cells by what placement adds::
 
    core area = (cell area after scan x placement growth + macro area) / 0.62
 
-The floorplan scripts measure the cell area on the synthesized netlist,
-taking each ``DFFHQNx<n>`` at the area of its ``SDFHx<n>`` twin, so the
-outline follows the netlist until it is frozen. Placement then adds port
-buffers, fanout buffers and timing repair. Over both levels that grew the
-cell area by 14.4% on the first outline (top-23) and by 12.4% on a larger
-one (top-25), so the top is sized with a growth of 1.124
-(``PLACEMENT_GROWTH``). The encoder's own outline is sized on its
-synthesized cells alone, because the rule holds over all levels. The
-figures below are from the synthesis at LANES = 4, the value built.
+Port buffers, fanout buffers and timing repair grew the cell area by 14.4%
+on the first outline (top-23) and by 12.4% on a larger one (top-25), so the
+top was sized with a growth of 1.124 (``PLACEMENT_GROWTH``). The encoder's
+outline is sized on its cells alone. The outline fixed at RTL freeze is
+therefore about 8% larger than 62% on the netlist gives, and the top starts
+below the specification's band (60.5% to 63.5%):
 
 ================================= =========== ===========
 Area (um2)                        mipg_enc    mipg
 ================================= =========== ===========
-cells after scan, own level       4,046       18,942
+cells after scan, taps included   4,082       19,098
 SRAMs, own level                  3,112       13,151
-partitions' contents (2 x 7,159)  .           14,317
-cells after growth, all levels    .           30,387
-sum at the first placement        .           49,762
-core at 62%                       11,523      80,261
+partitions' contents (2 x 7,194)  .           14,388
+sum on the netlist, all levels    7,194       46,637
 core as built                     11,547      80,838
+starting utilization              62.3%       57.7%
 ================================= =========== ===========
+
+The outline is a locked goal and is not resized, so the starting
+utilization of the top stays a listed miss (``signoff/pending``). The
+floorplan check reports both figures. The figures above are from the
+floorplan check on top-55, the RTL of commit c51164f at LANES = 4, the
+value built.
 
 The top's core is a 1.6:1 rectangle with its long edges north and south.
 Its height is rounded up to the 2.16 um step on which macros are placed
@@ -65,13 +71,12 @@ mipg             362.016 x 226.800       82,105               top-30
 mipg_enc         119.880 x 98.280        11,782               top-30
 ================ ======================= ==================== ==========
 
-The top's core is 359.856 x 224.640 um (80,838 um2). Two RTL changes
-followed the freeze, at commits 31270b0 and c277d85, both for the
-quarter-load miss of the power check. The outline was held, and the first
-placement of top-40 on the later RTL holds 62.2% of it over all levels
-(band 60.5% to 63.5%). The floorplan
-scripts still derive the outline from the netlist, so the frozen RTL
-gives it back exactly.
+The top's core is 359.856 x 224.640 um (80,838 um2). Three RTL changes
+followed the freeze: at commits 31270b0 and c277d85, both for the
+quarter-load miss of the power check, and at commit c51164f for the two
+faults of the design review's P rows. The floorplan scripts still derive
+the outline from the netlist, and each later netlist rounds to the same
+core, which the locked goal on the die area holds.
 
 The first estimate in the plan was 285 x 178 um, for about 80,000 cells in
 all. Synthesis gives 112,509 cells in the top and 20,461 in each encoder,

@@ -243,7 +243,11 @@ Reset             Outcome
 ``rst_n`` alone   The core and the L2 link restart. A running job is
                   abandoned. Sectors already accepted by the L2 stay written
                   and the rest are not written. BUSY clears, ERR_START is set
-                  and DONE is not. STATUS.CORE_RESET reads 1 until the core
+                  while the job's request is still high (not after an
+                  hresetn) and DONE is not. A job whose acknowledge the
+                  fabric sees no later than the core's reset ends with DONE,
+                  and with ERR_DECODE where it had a faulty block.
+                  STATUS.CORE_RESET reads 1 until the core
                   is out of reset, and a START meanwhile is refused with
                   ERR_START, so software polls it before the next START.
 ``hresetn`` alone The fabric registers return to their reset values. A

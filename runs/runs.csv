@@ -166,3 +166,10 @@ enc-signoff-16,mipg_enc,,signoff,23.5,0.0,7.8,,0,11547,,20653,clean_signoff.rst
 top-signoff-11,mipg,4,signoff,17.1,0.0,5.0,,0,80838,,112618,clean_signoff.rst
 top-release-2,mipg,4,signoff (release),17.1,0.0,5.0,,0,80838,,112618,clean_signoff.rst
 lanes8-intervals,mipg,4/8,bench,,,,,,,,,lanes8_intervals.rst
+top-52,mipg,4,final,0.0,0.0,8.5,,0,80838,,112739,port_faults_relayout.rst
+top-53,mipg,4,final,0.3,0.0,7.5,,0,80838,,112516,port_faults_relayout.rst
+top-53-grt-hold-first,mipg,4,grt,7.2,0.0,9.9,,,80838,,112516,port_faults_relayout.rst
+top-53-grt-repeat,mipg,4,grt,4.2,0.0,10.0,,,80838,,112516,port_faults_relayout.rst
+top-54,mipg,4,final,15.1,0.0,4.6,,0,80838,,112618,port_faults_relayout.rst
+top-55,mipg,4,final,11.6,0.0,8.1,,0,80838,,112476,port_faults_relayout.rst
+top-55-timing,mipg,4,signoff (slack and electrical),15.3,0.0,7.1,,,80838,,112476,port_faults_relayout.rst
