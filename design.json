@@ -85,11 +85,7 @@
       "+test=fabric_reset +seed=5",
       "+test=ahb +seed=6",
       "+test=stalls +seed=7",
-      "+test=backlog +seed=8",
-      "+test=raw_detail +seed=9",
-      "+test=done_reset +seed=10",
-      "+test=done_timing +seed=11",
-      "+test=lone_sectors +seed=12"
+      "+test=backlog +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

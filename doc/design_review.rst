@@ -29,7 +29,7 @@ Plan review
      - Banks split the regions as a checkerboard, so each bank carries about
        half of any tile's detail. See also E1.
      - bench cases half_detail and checker held to the target at
-       LANES = 4, and run raw_detail (raw regions on one colour of the
+       LANES = 4, and the detail run's raw cases (raw regions on one colour of the
        checkerboard and code 0 on the other, and two half-and-half
        surfaces) at read latencies of 40 and 1
    * - R2
@@ -184,7 +184,7 @@ Second reading
        port always keeps up and the interval holds for every tile. The
        specification states the LANES = 8 limitation, and LANES is set by
        the trial synthesis.
-     - bench cases half_detail and checker and run raw_detail, intervals
+     - bench cases half_detail, checker and the raw cases of the detail run, intervals
        held to the target at LANES = 4
    * - E2
      - After hresetn alone, BUSY reads 0 while the core still runs job 1.
@@ -248,7 +248,7 @@ in the RTL and the top was laid out again.
      - medium
      - A lone data sector waits only while a partner is sure to come before
        its decoder can need it (specification, "Fetch order").
-     - run raw_detail at read latencies of 40 and 1, and run lone_sectors with
+     - the detail run's raw cases at read latencies of 40 and 1, and the stalls run's lone_sector_gaps jobs with
        the read-request port back-pressured behind lone sectors
    * - P2
      - A job with a faulty block, rst_n falling after its last write and
@@ -259,5 +259,5 @@ in the RTL and the top was laid out again.
      - high
      - The decode error flag is cleared only at the next configuration
        copy, so it is stable while the acknowledge is high.
-     - run done_reset, rst_n at every clk cycle of the handshake with code
+     - the faults run, rst_n at every clk cycle of the handshake with code
        and header faults

@@ -12,9 +12,10 @@ activity from the testbench. SRAM power is reported apart from it.
 
 Every figure here comes from run top-46 and its encoder, on the routed
 netlists of both levels with their extracted SPEF, unless another run is
-named. The current layout is top-50, whose clock tree step gives the light
-leaves of the free-running tree a smaller buffer; its totals are under
-"Free-running tree leaves (top-50)" at the end. Top-46 has the RTL of top-40 (the README gives the commits). Its
+named. Top-50's clock tree step gives the light leaves of the
+free-running tree a smaller buffer; its totals are under "Free-running
+tree leaves (top-50)". The current layout is top-55, whose totals are under
+"Mended top (top-55)" at the end. Top-46 has the RTL of top-40 (the README gives the commits). Its
 flow clocks each SRAM inside its own window with no hold cell on an SRAM
 input, gives the input ports the smallest LVT buffer and spaces the
 pass-through repeaters 150 um apart. The level totals are those of the power
@@ -338,3 +339,25 @@ input buffer and the skid buffer's mux give. Clocking these registers
 earlier, within the clock check's window of 30 ps around the mean, would
 take part of this padding away. That was not tried. The pass-through's
 inputs carry 779 such cells (0.27 mW) for the same reason.
+
+Mended top (top-55)
+-------------------
+
+The current layout is top-55, with the mended request and control units of
+commit c51164f and a global route step that repairs hold before setup (run
+record "Top: two faults at the ports, mended and laid out again"). The
+encoder is unchanged. Its totals from the power check, in mW:
+
+============================= ======== ======== ========
+All levels                    Full     Quarter  Idle
+============================= ======== ======== ========
+top-55                        105.28   41.39    14.85
+top-55, share of full load    .        39.3%    14.1%
+clock group, top-55           37.13    14.77    3.80
+SRAMs (estimate), top-55      50.65    18.48    1.81
+============================= ======== ======== ========
+
+Idle is 14.1% of full load as on top-50, and quarter load 39.3%, within
+the limit of 40% by 0.7 point. Global route added 7,865 hold cells on
+top-55 against 6,291 on top-50, and the tables by group and by unit and
+the per-instance report at idle were not made again for top-55.

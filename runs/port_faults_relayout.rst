@@ -9,7 +9,7 @@ new run from synthesis on the outline fixed at RTL freeze.
 Faults and mends
 ----------------
 
-raw_detail runs three 8 x 2 surfaces whose blocks are raw or code 0 in
+The detail run now also runs three 8 x 2 surfaces whose blocks are raw or code 0 in
 halves of the checkerboard or of the tile, at read latencies of 40 and 1.
 On the released RTL the tiles took up to 275 cycles at latency 40:
 
@@ -30,7 +30,7 @@ it. The rule therefore also ends the wait once any region has been taken
 behind the sector. workload still takes 1,980 requests for 3,956 sectors,
 4 of them alone.
 
-done_reset drops rst_n at every clk cycle from the last write of a job with
+The faults run now also drops rst_n at every clk cycle from the last write of a job with
 one faulty block until its done handshake is over. On the released RTL 29
 of 64 trials ended with DONE and ERR_DECODE 0, because rst_n cleared the
 core's decode error flag while the acknowledge was already in the fabric's

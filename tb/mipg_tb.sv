@@ -1287,13 +1287,13 @@ module mipg_tb;
       "workload": begin cycle_limit = 15000; u_ahb.idle_junk = 0; test_workload(); end
       "quarter": begin cycle_limit = 40000; u_ahb.idle_junk = 0; test_quarter(); end
       "idle": begin cycle_limit = 12000; u_ahb.idle_junk = 0; test_idle(); end
-      "detail": begin cycle_limit = 25000; test_detail(); end
-      "faults": begin cycle_limit = 30000; test_faults(); end
+      "detail": begin cycle_limit = 65000; test_detail(); test_raw_detail(); end
+      "faults": begin cycle_limit = 430000; test_faults(); test_done_reset(); test_done_timing(); end
       "sizes": begin cycle_limit = 40000; test_sizes(); end
       "core_reset": begin cycle_limit = 20000; test_core_reset(); end
       "fabric_reset": begin cycle_limit = 16000; test_fabric_reset(); end
       "ahb": begin cycle_limit = 12000; test_ahb(); end
-      "stalls": begin cycle_limit = 35000; test_stalls(); end
+      "stalls": begin cycle_limit = 435000; test_stalls(); test_lone_sectors(); end
       "backlog": begin cycle_limit = 120000; test_backlog(); end
       "raw_detail": begin cycle_limit = 40000; test_raw_detail(); end
       "done_reset": begin cycle_limit = 250000; test_done_reset(); end
