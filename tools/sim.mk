@@ -8,8 +8,7 @@ SIM_BENCH   ?= tb/mipg_tb_mem.sv tb/mipg_tb_ahb.sv tb/mipg_tb_pt.sv tb/mipg_tb.s
 SIM_FILES    = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
 # Runs and their plusargs
-SIM_RUNS = workload quarter idle detail faults sizes1 sizes2 core_reset fabric_reset ahb stalls backlog \
-           raw_detail done_reset done_timing lone_sectors
+SIM_RUNS = workload quarter idle detail faults sizes1 sizes2 core_reset fabric_reset ahb stalls backlog
 ARGS_workload     = +test=workload
 ARGS_quarter      = +test=quarter
 ARGS_idle         = +test=idle
@@ -22,6 +21,7 @@ ARGS_fabric_reset = +test=fabric_reset +seed=5
 ARGS_ahb          = +test=ahb +seed=6
 ARGS_stalls       = +test=stalls +seed=7
 ARGS_backlog      = +test=backlog +seed=8
+# Parts of the detail, faults and stalls runs, alone for diagnosis
 ARGS_raw_detail   = +test=raw_detail +seed=9
 ARGS_done_reset   = +test=done_reset +seed=10
 ARGS_done_timing  = +test=done_timing +seed=11
