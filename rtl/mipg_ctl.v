@@ -131,11 +131,16 @@ module mipg_ctl #(
   end
 
   // Decode error flag, stable from the end of the job until the next copy.
-  // rst must not clear it: an acknowledge already in the fabric's
-  // synchronizer can still be taken after the core reset, and the fabric
-  // then samples this flag with it.
+  // rst clears it only while the request is low. An acknowledge already in
+  // the fabric's synchronizer can still be taken after the core reset, and
+  // the fabric then samples this flag with it, but only while its request
+  // is still high.
   always @(posedge clk) begin
-    if (state == IDLE && req_rise && !rst) begin
+    if (rst) begin
+      if (!req_sync) begin
+        err_decode <= 1'b0;
+      end
+    end else if (state == IDLE && req_rise) begin
       err_decode <= 1'b0;
     end else if (state == RUN && |dec_err) begin
       err_decode <= 1'b1;
