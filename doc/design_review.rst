@@ -257,7 +257,8 @@ in the RTL and the top was laid out again.
        core's reset cleared the flag while the acknowledge was still in the
        fabric's synchronizer.
      - high
-     - The decode error flag is cleared only at the next configuration
-       copy, so it is stable while the acknowledge is high.
+     - The decode error flag is cleared only while the fabric's request is
+       low (at the next configuration copy, or in the core's reset), so it
+       is stable while an acknowledge may be taken.
      - the faults run, rst_n at every clk cycle of the handshake with code
        and header faults

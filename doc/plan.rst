@@ -186,7 +186,8 @@ The core then drops the acknowledge. A job that ends while the request is
 already low (after an hresetn) ends without an acknowledge. BUSY reads 1
 from the START write until the synchronized acknowledge and the
 synchronized core busy level are both low again. The core clears its
-decode error flag at each configuration copy.
+decode error flag at each configuration copy, and in its own reset while
+the synchronized request is low.
 
 The core's busy level is synchronized into the hclk domain by flops that
 hresetn does not reset, so BUSY stays correct across a fabric reset. A
@@ -223,9 +224,8 @@ rst_n, during done      The acknowledge is lost with the core's state. If the
 handshake               fabric sees the acknowledge no later than the core's
                         reset, DONE stands, and ERR_DECODE comes with it
                         whenever the job had a faulty block, because the core
-                        keeps its decode error flag through rst_n and clears
-                        it only when it copies the configuration of the next
-                        job. Otherwise the job ends as above.
+                        keeps its decode error flag through rst_n while the
+                        request is high. Otherwise the job ends as above.
 hresetn, core idle      The fabric registers return to their reset values.
 hresetn, START pending  The request falls. If the core had copied the
                         configuration, it sees the fall within its four-cycle
@@ -514,9 +514,9 @@ fabric reset      hclk to clk  clears the acknowledge
 The configuration registers and the core's decode error flag cross as
 qualified data. The configuration is stable while the request is high
 (writes are refused while BUSY). The decode error flag changes only while
-the core runs a job, before the acknowledge rises, and at the next
-configuration copy, after the fabric has taken the acknowledge and dropped
-the request.
+the core runs a job, before the acknowledge rises, and while the request is
+low, at the next configuration copy or in the core's reset, after the
+fabric has taken the acknowledge and dropped the request.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

@@ -34,8 +34,12 @@ The faults run now also drops rst_n at every clk cycle from the last write of a 
 one faulty block until its done handshake is over. On the released RTL 29
 of 64 trials ended with DONE and ERR_DECODE 0, because rst_n cleared the
 core's decode error flag while the acknowledge was already in the fabric's
-synchronizer. The flag is now cleared only at the next configuration copy,
-and all 64 trials end with DONE and ERR_DECODE, or with ERR_START alone.
+synchronizer. The flag is now cleared only while the fabric's request is low, at the
+next configuration copy or in the core's reset, and all 64 trials end with
+DONE and ERR_DECODE, or with ERR_START alone. A first form of the mend
+cleared it only at the configuration copy, which left the flag unknown
+from power-up to the first job, and the control unit's four-state bench
+failed on it ("control output unknown").
 
 Layout
 ------
