@@ -50,7 +50,18 @@ if {$setup < 0 || $hold < 0} {
         repair_design
     }
     if {$setup < 0} {
+        # The pass-through input legs are free here too. Their hold padding
+        # from the clock tree and global route can outgrow the setup that
+        # the port budget leaves once the legs are routed (top-56: five
+        # hold cells on pt_in_data[280], 200 ps at SS, setup -13.6 ps),
+        # and only setup repair takes such padding out again.
+        if {$level eq "mipg"} {
+            release_pass_through_inputs
+        }
         repair_timing -setup -setup_margin 0
+        if {$level eq "mipg"} {
+            hold_pass_through_inputs
+        }
     }
     if {$hold < 0} {
         unset_dont_use $hold_delay_cells

@@ -64,6 +64,16 @@ if {$level eq "mipg"} {
     hold_pass_through_inputs
 }
 set_dont_use $hold_delay_cells
+
+# Setup once more with the pass-through input legs free, aiming 15 ps past
+# the target. Their hold padding is only checked for setup here, and
+# detailed routing of the legs took up to 14 ps more than this estimate
+# (top-56).
+if {$level eq "mipg"} {
+    release_pass_through_inputs
+    repair_timing -setup -setup_margin 15
+    hold_pass_through_inputs
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt/congestion_final.rpt
