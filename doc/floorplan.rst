@@ -47,7 +47,7 @@ starting utilization              62.3%       57.7%
 The outline is a locked goal and is not resized, so the starting
 utilization of the top stays a listed miss (``signoff/pending``). The
 floorplan check reports both figures. The figures above are from the
-floorplan check on top-55, the RTL of commit c51164f at LANES = 4, the
+floorplan check on top-59 (clean-9), the RTL of commit b9bf4b7 at LANES = 4, the
 value built.
 
 The top's core is a 1.6:1 rectangle with its long edges north and south.
@@ -73,7 +73,7 @@ mipg_enc         119.880 x 98.280        11,782               top-30
 
 The top's core is 359.856 x 224.640 um (80,838 um2). Three RTL changes
 followed the freeze: at commits 31270b0 and c277d85, both for the
-quarter-load miss of the power check, and at commit c51164f for the two
+quarter-load miss of the power check, and at commits c51164f and b9bf4b7 for the two
 faults of the design review's P rows. The floorplan scripts still derive
 the outline from the netlist, and each later netlist rounds to the same
 core, which the locked goal on the die area holds.

@@ -14,16 +14,13 @@ latest routed build, top-46, and its encoder, and from their sign-off on
 the clean-checkout build of the same layout (clean-2: top-signoff-9 and
 enc-signoff-14).
 
-The current layout is top-50, signed off from a clean checkout as clean-5
-(top-signoff-11 and enc-signoff-16: setup +17.1 ps, hold +5.0 ps and 1.63%
-static drop at the top). It differs from top-46 only in the buffers of the
-free-running clock tree's leaves (run record "Free-running clock tree: leaf
-buffers"): on it the ``clk`` registers'
-mean arrival is 432.3 ps at SS and 224.4 ps at FF (spread 36.8 and 20.9
-ps), the earliest macro pin 173.3 and 94.0 ps, the port registers lie
-within 20.5 ps of the mean at SS and 9.9 ps at FF, and ``hclk`` is as on
-top-46 within 1 ps (clock report on top-50). The pins, outline, grid and
-chains are the same.
+The current layout is top-59, signed off from a clean checkout as clean-9
+(top-signoff-12 and enc-signoff-17: setup +3.2 ps, hold +6.8 ps and
+1.63% static drop at the top). It has the request and control units mended
+for the design review's rows P1 and P2, and the same pins, outline, grid,
+encoder and chains as top-46 (run record "Top: two faults at the ports,
+mended and laid out again"). On it the port registers lie within 25.6 ps of
+the mean arrival at SS and 20.5 ps at FF (clock report on clean-9).
 
 Outline and pins
 ----------------
@@ -446,39 +443,36 @@ together, as the Liberty does. Plain OpenSTA takes the single-input arc
 instead, so a netlist timed in it can read a hold slack up to about 10 ps
 better than the Liberty at such a gate (11.1 ps on ``mem_rd_rsp_data[0]``
 of top-50). The Liberty is the pessimistic side. The check passed on the
-views of top-50 rebuilt from a clean checkout (clean-5), with 2.7 ps as the
+views of top-59 built from a clean checkout (clean-9), with 3.6 ps as the
 largest gap.
 
 What the release does not cover
 -------------------------------
 
-The sign-off configuration's list of open items (``signoff/pending``) is
-empty, because every miss that a run measured is now either met or settled
-in the specification. Three items stay open, as the README gives them under
-"Status":
+The current layout is not a release. Four items stay open, as the README
+gives them under "Status":
 
 ==================== ===========================================================
 Item                 Figure
 ==================== ===========================================================
-idle power           14.1% of full load (top-50, clean-5), against the aim of
-                     at least one point under the specification's limit of 15%
-surviving mutant     the request unit's lone-sector gate mutant survives the
-                     bench, which cannot see it at the ports (testbench notes,
-                     "Surviving mutants")
-size                 153,912 synthesized standard cells over all levels (112,606
-                     in the top, 20,653 in each encoder, top-synth-4) against the first
-                     estimate of about 80,000, corrected unit by unit in the
-                     specification ("Size")
+starting utilization 57.7% over all levels on the netlist at the floorplan,
+                     against the specification's 62%, on the outline fixed at
+                     RTL freeze (listed in ``signoff/pending``)
+idle power           14.4% of full load (clean-9), against the aim of at
+                     least one point under the specification's limit of 15%
+surviving mutants    six, none at the ports (testbench notes, "Surviving
+                     mutants")
+size                 153,786 synthesized standard cells over all levels
+                     (112,476 in the top, 20,655 in each encoder) against the
+                     first estimate of about 80,000, corrected unit by unit in
+                     the specification ("Size")
 ==================== ===========================================================
-
-A later change that adds switching on the free clock can break the idle
-limit, given its margin of 0.99 mW on top-50 (15.01 against 16.00 mW; power
-report, "Free-running tree leaves (top-50)").
 
 These were not made or not checked:
 
 - The tables of these notes by clock, by SRAM and by power group were made
-  on top-46 and not again on top-50, except where top-50 is named.
+  on top-46 and not again on later layouts, except where another run is
+  named.
 - The kit's SRAMs have no layout, so they are empty cells in the hand-off
   GDS, and the chip must merge their layout. Their timing views are typical
   only, derated by 10% each way, so the timing through the SRAMs and the

@@ -230,3 +230,54 @@ The final DEFs of both levels equal clean-5's. Every project check passed,
 and the FIGURE lines of the whole run, sorted, equal clean-5's line for line,
 so the table of clean-5 above stands for this run too. Commit 64ffc34 is
 tagged ``release-1.1``.
+
+Clean-9: top-59, the mended top
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+73dfd01 with an empty build folder, at eight cores beside a local CI run
+(which passed 7 of 7 on the same commit). It rebuilt the encoder byte for
+byte as enc-20 and the top as top-59 (final DEF equal to the trial's), and
+gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mipg_enc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mipg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The run ended with 2, because two project checks failed: the floorplan
+check on the starting utilization (57.7%, listed in ``signoff/pending``),
+and flat timing at SS in the functional mode:
+
+.. code-block:: text
+
+   FIGURE flat ss func setup_wns_ps -3.5
+   FAULT setup_wns_ps -3.5 ps
+   FIGURE flat ss func setup_failing_endpoints 10
+
+The ten endpoints are pass-through stage-1 registers and clock gates
+(u_pt.clockgate$_127 -3.5 ps, u_pt.stage_data[264] -3.1 ps). The flat
+netlist is timed there with the flow's own SPEF, where the sign-off
+command extracts its own and times the top against the partition's views.
+Every other project check passed. The run took 2 h 2 min.
+
+========================================= ==========================
+Figure                                    clean-9 (top-59)
+========================================= ==========================
+encoder setup / hold (ps)                 +25.0 / +8.1
+top setup / hold (ps)                     +3.2 / +6.8
+top power_mw (sign-off command)           201.52
+top static drop                           1.63%
+full / quarter / idle load (mW)           105.48 / 41.70 / 15.20
+quarter and idle (% of full)              39.5 / 14.4
+four-state check                          687 checks, 0 unknown
+flops behind clock gates                  99.7%
+SLVT share (top / encoder / all)          11.8% / 4.8% / 10.2%
+starting / first-placement utilization    57.7% / 62.0%
+scan shift cycles (top / encoder)         4,384 / 3,279
+flat timing, SS func setup                -3.5 (FAIL)
+port registers off the mean, SS / FF (ps) 25.6 / 20.5
+hand-off read-back                        52 paths, at most 3.6 ps
+========================================= ==========================
+
+runs/signoff.csv is committed from this run.

@@ -89,8 +89,67 @@ needed no ECO.
 Not done: the extra hold buffers were not traced by net. The grt
 experiments on top-53's database were run once each, outside the build.
 
-On top-55, before the sign-off from a clean checkout, the sign-off
-command's slack and electrical checks alone read +15.3 ps of setup at SS
-and +7.1 ps of hold at FF in the functional mode, the project's power
-check 14.1% at idle and 39.3% at quarter load (14.85 and 41.39 of 105.28
-mW), and the equivalence proof of the final top netlist passed.
+On top-55, the sign-off command's slack and electrical checks alone read
++15.3 ps of setup at SS and +7.1 ps of hold at FF in the functional mode,
+the project's power check 14.1% at idle and 39.3% at quarter load (14.85
+and 41.39 of 105.28 mW), and the equivalence proof of the final top
+netlist passed.
+
+A local CI run on top-55's commit then failed in the control unit's
+four-state bench: the decode error flag, with no reset at all, stayed
+unknown from power-up to the first job. Commit b9bf4b7 clears it in reset
+while the fabric's request is low, and the top was laid out once more.
+
+Pass-through input legs
+-----------------------
+
+On b9bf4b7 (top-56) global route ended at -1.4 ps and detailed routing at
+-13.6 ps, with all 22 misses on pass-through stage-1 inputs:
+
+.. code-block:: text
+
+   pt_in_data[280] (in)                      759.5
+   input765/Y        BUFx2_ASAP7_75t_L       810.7
+   hold143127/Y      HB1xp67_ASAP7_75t_L     842.2
+   hold124991/Y      HB4xp67_ASAP7_75t_L     924.1
+   hold149592/Y ... hold150918/Y (three HB1xp67)   1014.3
+   slack (VIOLATED)                          -23.3   (SS alone, one session)
+
+Five hold cells give 200 ps at SS on a leg whose hold slack at SS is
+166 ps. The legs are kept from every repair except hold repair, so neither
+global route's setup repair nor the ECO could take that padding out, and
+the ECO took its repair back (-17.8 ps). All runs below start from
+top-56's databases:
+
+============================================================ ====================== =========
+Change on top-56's databases                                 Setup / hold (ps)      Routing
+============================================================ ====================== =========
+ECO as before (top-56)                                       -17.8, taken back      .
+ECO, legs free for setup repair, margin 0 (top-57)           -0.6 / +6.1            0
+ECO, legs free, margin 5 (top-58)                            -6.4 / +6.1            3
+ECO, legs free, margins 2, 6, 8 and 10                       -6.7, -0.3, back, +5.0 1 to 21
+global route as released, no hold first                      -124.2 at global route .
+global route repeating setup and hold repair                 -22.9 routed           .
+global route ending with setup repair, legs free (top-59)    +3.0 / +5.7 final      0
+============================================================ ====================== =========
+
+Margin 12 gave +0.1 ps with 5 routing violations, and margin 8 was taken
+back.
+
+With the legs free, the ECO's repairs reached +5 to +10 ps, but routing the
+touched legs again cost 5 to 12 ps and left up to 21 routing violations at
+margin 10, so none of those ECOs was clean. The ECO keeps the legs free at
+a margin of 0, its best routed figure. Global route now ends with one more
+setup repair with the legs free, aiming 15 ps past the target. On top-59
+that repair was itself taken back by the tool, after 17 hold cells:
+
+.. code-block:: text
+
+   [INFO RSZ-9930] The repair is taken back (WNS -40.451, TNS -1002.8, area +0.6%): timed in full, it ended worse than it began.
+
+top-59 then routed at +3.0 ps with no violation, where top-56 routed at
+-13.6 ps from the same clock-tree database. The difference is therefore
+not shown to come from that step. It is the layout signed off below.
+
+Not done: the grt and ECO variants were run once each, outside the build,
+and the padding on the pass-through legs was not traced leg by leg.

@@ -173,3 +173,9 @@ top-53-grt-repeat,mipg,4,grt,4.2,0.0,10.0,,,80838,,112516,port_faults_relayout.r
 top-54,mipg,4,final,15.1,0.0,4.6,,0,80838,,112618,port_faults_relayout.rst
 top-55,mipg,4,final,11.6,0.0,8.1,,0,80838,,112476,port_faults_relayout.rst
 top-55-timing,mipg,4,signoff (slack and electrical),15.3,0.0,7.1,,,80838,,112476,port_faults_relayout.rst
+top-56,mipg,4,final,-13.6,-260.5,6.1,,3,80838,,112476,port_faults_relayout.rst
+top-57,mipg,4,eco,-0.6,,6.1,,0,80838,,112476,port_faults_relayout.rst
+top-58,mipg,4,final,-6.4,,6.1,,3,80838,,112476,port_faults_relayout.rst
+top-59,mipg,4,final,3.0,0.0,5.7,,0,80838,,112476,port_faults_relayout.rst
+enc-signoff-17,mipg_enc,,signoff,25.0,0.0,8.1,,0,11547,,20655,clean_signoff.rst
+top-signoff-12,mipg,4,signoff,3.2,0.0,6.8,,0,80838,,112476,clean_signoff.rst
