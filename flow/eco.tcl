@@ -14,6 +14,14 @@ source flow/setup.tcl
 if {$level eq "mipg"} {
     source flow/pass_through.tcl
 }
+
+# The wires are extracted before the constraints are read, so that the
+# port budgets count from the mean clock arrival on extracted wires, as in
+# sign-off and in the flat timing. Read before the extraction, the budgets
+# counted from a register that the routed tree clocks 6 ps before the mean
+# (top-59: +3.0 ps here against -3.5 ps in the flat timing on the
+# pass-through inputs).
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc constraints/${level}_flow.sdc
 set_propagated_clock [all_clocks]
@@ -31,7 +39,6 @@ proc worst {kind} {
     return $slack
 }
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set setup [worst max]
 set hold [worst min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
@@ -53,10 +60,13 @@ if {$setup < 0 || $hold < 0} {
         # The pass-through input legs are free here too. Their hold padding
         # from the clock tree and global route can outgrow the setup that
         # the port budget leaves once the legs are routed (top-56: five
-        # hold cells on pt_in_data[280], 200 ps at SS, setup -13.6 ps),
-        # and only setup repair takes such padding out again.
+        # hold cells on pt_in_data[280], 200 ps at SS, setup -13.6 ps).
+        # Setup repair does not take hold cells out (top-59: no move kept
+        # at -3.1 ps), so the padding that hold no longer needs is trimmed
+        # first, to 6 ps of setup while 12 ps of hold stay.
         if {$level eq "mipg"} {
             release_pass_through_inputs
+            trim_pass_through_padding 6 12
         }
         repair_timing -setup -setup_margin 0
         if {$level eq "mipg"} {

@@ -5,9 +5,6 @@ source flow/setup.tcl
 if {$level eq "mipg"} {
     source flow/pass_through.tcl
 }
-set ::clock_tree_built 1
-read_sdc constraints/${level}_flow.sdc
-set_propagated_clock [all_clocks]
 source flow/clock_gates.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
@@ -37,8 +34,15 @@ foreach inst [$block getInsts] {
 file mkdir $build/grt
 global_route -congestion_iterations 100 -congestion_report_file $build/grt/congestion.rpt -verbose
 
-# Repair on the routed estimate, then route the changes
+# Repair on the routed estimate, then route the changes. The constraints
+# are read once the wires are estimated, so that the port budgets count
+# from the mean clock arrival on those wires, as in sign-off; read on the
+# clock tree's estimate, they counted from a register 6 ps before the mean
+# of the routed top (top-59).
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
+set_propagated_clock [all_clocks]
 repair_design
 
 # Hold first, with the pass-through input legs free. Setup repair cannot
@@ -66,11 +70,12 @@ if {$level eq "mipg"} {
 set_dont_use $hold_delay_cells
 
 # Setup once more with the pass-through input legs free, aiming 15 ps past
-# the target. Their hold padding is only checked for setup here, and
-# detailed routing of the legs took up to 14 ps more than this estimate
+# the target, after their padding that hold no longer needs is trimmed.
+# Detailed routing of the legs took up to 14 ps more than this estimate
 # (top-56).
 if {$level eq "mipg"} {
     release_pass_through_inputs
+    trim_pass_through_padding 15 12
     repair_timing -setup -setup_margin 15
     hold_pass_through_inputs
 }

@@ -136,3 +136,102 @@ proc release_pass_through_inputs {} {
         unset_dont_touch $cells
     }
 }
+
+# Padding on the input legs that setup can no longer afford
+#
+# Hold repair pads the input legs against the port budget on estimated
+# wires, and setup repair does not take a hold cell out again. The padding
+# can then exceed what hold needs while setup misses (top-59, routed: five
+# hold cells on pt_in_data[264], 200 ps at SS, with 62 ps of hold slack
+# left at FF and -3.1 ps of setup). On each path from a
+# pass-through input with less than setup_margin ps of setup slack, one
+# single-load buffer or hold cell is taken out per round: the one with the
+# longest min-corner delay whose removal still leaves hold_margin ps of hold
+# slack at its output over all corners. The port's own input buffer stays.
+proc pin_min_arrival {pin} {
+    set arrivals {}
+    foreach property {arrival_min_rise arrival_min_fall} {
+        set value [get_property $pin $property]
+        if {$value ne "" && $value ne "INF" && $value ne "-INF"} {
+            lappend arrivals $value
+        }
+    }
+    if {![llength $arrivals]} {
+        return ""
+    }
+    return [tcl::mathfunc::min {*}$arrivals]
+}
+
+proc pin_min_slack {pin} {
+    set slacks {}
+    foreach property {slack_min_rise slack_min_fall} {
+        set value [get_property $pin $property]
+        if {$value ne "" && $value ne "INF" && $value ne "-INF"} {
+            lappend slacks $value
+        }
+    }
+    if {![llength $slacks]} {
+        return ""
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
+proc trim_pass_through_padding {setup_margin hold_margin} {
+    set removed {}
+    for {set round 1} {$round <= 8} {incr round} {
+        set chosen {}
+        set started {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max $setup_margin] {
+            set start [get_full_name [get_property $path startpoint]]
+            if {![string match pt_in* $start] || [lsearch -exact $started $start] >= 0} {
+                continue
+            }
+            set best ""
+            set best_delay 0
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [$pin instance]
+                if {$inst eq "NULL" || $inst eq ""} {
+                    continue
+                }
+                set name [get_full_name $inst]
+                set master [get_property $inst ref_name]
+                if {![regexp {^(BUF|HB)} $master] || [string match input* $name]} {
+                    continue
+                }
+                set db_inst [sta::sta_to_db_inst $inst]
+                if {[llength [pass_through_loads [[$db_inst findITerm Y] getNet]]] != 1} {
+                    continue
+                }
+                set in_pin [get_pins $name/A]
+                set delay [expr {[pin_min_arrival $pin] - [pin_min_arrival $in_pin]}]
+                set slack [pin_min_slack $pin]
+                if {$slack eq "" || $slack - $delay < $hold_margin} {
+                    continue
+                }
+                if {$delay > $best_delay && [lsearch -exact $chosen $name] < 0} {
+                    set best $name
+                    set best_delay $delay
+                }
+            }
+            # One cell a leg and round, since the hold slack read at one
+            # cell counts on the others of its leg
+            if {$best ne ""} {
+                lappend chosen $best
+                lappend started $start
+            }
+        }
+        if {![llength $chosen]} {
+            break
+        }
+        remove_buffers {*}$chosen
+        lappend removed {*}$chosen
+        puts "pass-through: round $round took [llength $chosen] padding cells out of the input legs"
+    }
+    puts "pass-through: [llength $removed] padding cells taken out of the input legs"
+    return $removed
+}
