@@ -47,7 +47,7 @@ starting utilization              62.3%       57.7%
 The outline is a locked goal and is not resized, so the starting
 utilization of the top stays a listed miss (``signoff/pending``). The
 floorplan check reports both figures. The figures above are from the
-floorplan check on top-59 (clean-9), the RTL of commit b9bf4b7 at LANES = 4, the
+floorplan check on top-60 (clean-10), the RTL of commit b9bf4b7 at LANES = 4, the
 value built.
 
 The top's core is a 1.6:1 rectangle with its long edges north and south.

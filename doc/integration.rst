@@ -14,13 +14,16 @@ latest routed build, top-46, and its encoder, and from their sign-off on
 the clean-checkout build of the same layout (clean-2: top-signoff-9 and
 enc-signoff-14).
 
-The current layout is top-59, signed off from a clean checkout as clean-9
-(top-signoff-12 and enc-signoff-17: setup +3.2 ps, hold +6.8 ps and
+The current layout is top-60, signed off from a clean checkout as clean-10
+(top-signoff-13 and enc-signoff-18: setup +21.4 ps, hold +4.5 ps and
 1.63% static drop at the top). It has the request and control units mended
-for the design review's rows P1 and P2, and the same pins, outline, grid,
-encoder and chains as top-46 (run record "Top: two faults at the ports,
-mended and laid out again"). On it the port registers lie within 25.6 ps of
-the mean arrival at SS and 20.5 ps at FF (clock report on clean-9).
+for the design review's rows P1 and P2, and the same pins, outline, grid
+and chains as top-46, with its encoder laid out again as enc-21 (run
+records "Top: two faults at the ports, mended and laid out again" and "Port
+budgets on the wires in hand, and the pass-through padding"). On it the
+port registers lie within 31.2 ps of the mean arrival at SS, over the
+specification's 30 ps, and 16.8 ps at FF (clock report on clean-10); the
+sign-off command's port-skew item reads 29.4 ps at SS.
 
 Outline and pins
 ----------------
@@ -443,13 +446,13 @@ together, as the Liberty does. Plain OpenSTA takes the single-input arc
 instead, so a netlist timed in it can read a hold slack up to about 10 ps
 better than the Liberty at such a gate (11.1 ps on ``mem_rd_rsp_data[0]``
 of top-50). The Liberty is the pessimistic side. The check passed on the
-views of top-59 built from a clean checkout (clean-9), with 3.6 ps as the
+views of top-60 built from a clean checkout (clean-10), with 4.9 ps as the
 largest gap.
 
 What the release does not cover
 -------------------------------
 
-The current layout is not a release. Four items stay open, as the README
+The current layout is not a release. Five items stay open, as the README
 gives them under "Status":
 
 ==================== ===========================================================
@@ -458,8 +461,11 @@ Item                 Figure
 starting utilization 57.7% over all levels on the netlist at the floorplan,
                      against the specification's 62%, on the outline fixed at
                      RTL freeze (listed in ``signoff/pending``)
-idle power           14.4% of full load (clean-9), against the aim of at
+idle power           14.1% of full load (clean-10), against the aim of at
                      least one point under the specification's limit of 15%
+port registers       31.2 ps from the mean clock arrival at SS (clock report,
+                     clean-10), against the specification's 30 ps; the
+                     sign-off command's port-skew item reads 29.4 ps
 surviving mutants    six, none at the ports (testbench notes, "Surviving
                      mutants")
 size                 153,786 synthesized standard cells over all levels

@@ -281,3 +281,58 @@ hand-off read-back                        52 paths, at most 3.6 ps
 ========================================= ==========================
 
 runs/signoff.csv is committed from this run.
+
+Clean-10: top-60 and enc-21, port budgets on the wires in hand
+--------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+657c843 with an empty build folder, pinned to ten cores, from 15:12 to 17:24 UTC (2 h 12 min) (``taskset -c 0-9
+make -j 2``), beside a local CI run on the other five (which passed 7 of 7
+on the same commit). It rebuilt the encoder as enc-21 and the top as
+top-60, with final DEFs equal to those of the working build (run record
+"Port budgets on the wires in hand, and the pass-through padding"), and
+gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mipg_enc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mipg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS  slack        36 of 36 items passed, 1321 s
+   PASS  clocks: port_skew/func/SS/clk 0.029406 ns (at most 0.034), u_pt.stage_data[435]$_DFFE_PP_/CLK at 0.4171, mean 0.3877
+
+The run ended with 2, because the floorplan check failed on the starting
+utilization (57.7%, listed in ``signoff/pending``). Flat timing passed at
+every corner and mode:
+
+.. code-block:: text
+
+   FIGURE flat ss func setup_wns_ps 17.0
+   FIGURE flat ss func hold_wns_ps 16.5
+   FIGURE flat ff func hold_wns_ps 5.2
+   FIGURE flat ff shift hold_wns_ps 5.2
+
+========================================= ========================== ==========================
+Figure                                    clean-9 (top-59)           clean-10 (top-60)
+========================================= ========================== ==========================
+encoder setup / hold (ps)                 +25.0 / +8.1               +23.1 / +8.2
+top setup / hold (ps)                     +3.2 / +6.8                +21.4 / +4.5
+top power_mw (sign-off command)           201.52                     202.47
+top static drop                           1.63%                      1.63%
+full / quarter / idle load (mW)           105.48 / 41.70 / 15.20     106.29 / 41.70 / 14.96
+quarter and idle (% of full)              39.5 / 14.4                39.2 / 14.1
+four-state check                          687 checks, 0 unknown      687 checks, 0 unknown
+flops behind clock gates                  99.7%                      99.7%
+SLVT share (top / encoder / all)          11.8% / 4.8% / 10.2%       13.0% / 4.8% / 11.1%
+starting / first-placement utilization    57.7% / 62.0%              57.7% / 62.0%
+scan shift cycles (top / encoder)         4,384 / 3,279              4,384 / 3,279
+flat timing, SS func setup                -3.5 (FAIL)                +17.0
+port registers off the mean, SS / FF (ps) 25.6 / 20.5                31.2 / 16.8
+SRAM lead, SS / FF (ps)                   90.5-115.1 / 45.5-59.8     83.0-107.1 / 44.0-52.4
+hand-off read-back                        52 paths, at most 3.6 ps   52 paths, at most 4.9 ps
+========================================= ========================== ==========================
+
+The port registers' offset of 31.2 ps at SS is over the architecture's
+30 ps for the one balanced branch; the project's clock report prints it
+without a bound, and the sign-off command's own item, on its own
+extraction, reads 29.4 ps against 34 ps. runs/signoff.csv is committed
+from this run.

@@ -179,3 +179,9 @@ top-58,mipg,4,final,-6.4,,6.1,,3,80838,,112476,port_faults_relayout.rst
 top-59,mipg,4,final,3.0,0.0,5.7,,0,80838,,112476,port_faults_relayout.rst
 enc-signoff-17,mipg_enc,,signoff,25.0,0.0,8.1,,0,11547,,20655,clean_signoff.rst
 top-signoff-12,mipg,4,signoff,3.2,0.0,6.8,,0,80838,,112476,clean_signoff.rst
+enc-21,mipg_enc,,grt,12.5,,10.0,,,11547,,20655,port_budget_wires.rst
+enc-21,mipg_enc,,final,18.6,0.0,8.8,,0,11547,,20655,port_budget_wires.rst
+top-60,mipg,4,grt,-0.8,,9.8,,,80838,,112476,port_budget_wires.rst
+top-60,mipg,4,final,17.0,0.0,5.2,,0,80838,,112476,port_budget_wires.rst
+enc-signoff-18,mipg_enc,,signoff,23.1,0.0,8.2,,0,11547,,20655,clean_signoff.rst
+top-signoff-13,mipg,4,signoff,21.4,0.0,4.5,,0,80838,,112476,clean_signoff.rst

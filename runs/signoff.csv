@@ -171,20 +171,20 @@ mipg,bench_regions_7711_tile_cycles,261.14
 mipg,bench_tile_cycles,261
 mipg,bench_workload_end_ns,3322.1
 mipg,bench_workload_start_ns,233.3
-mipg,cell_area_um2,23451.5
+mipg,cell_area_um2,23873.8
 mipg,core_area_um2,80838.1
 mipg,die_area_um2,82105.2
 mipg,excepted_endpoints,1216
 mipg,exceptions,14
-mipg,hold_slack_ns,0.006809
+mipg,hold_slack_ns,0.004535
 mipg,max_delays_ns,0.68
 mipg,period_ns,0.68
-mipg,power_mw,201.518
-mipg,setup_slack_ns,0.003165
+mipg,power_mw,202.469
+mipg,setup_slack_ns,0.021355
 mipg,synth_cells,112580
 mipg,tile_interval_excess_cycles,-11
 mipg,timed_endpoints,122512
-mipg,wire_length_um,1.35867e+06
+mipg,wire_length_um,1.34804e+06
 mipg_enc,bench_busy_latency_bound_ns,7.72
 mipg_enc,bench_busy_latency_worst_ns,5
 mipg_enc,bench_checker_interval_1,261
@@ -357,15 +357,15 @@ mipg_enc,bench_regions_7711_tile_cycles,261.14
 mipg_enc,bench_tile_cycles,261
 mipg_enc,bench_workload_end_ns,3322.1
 mipg_enc,bench_workload_start_ns,233.3
-mipg_enc,cell_area_um2,4435.85
+mipg_enc,cell_area_um2,4440.97
 mipg_enc,core_area_um2,11547.4
 mipg_enc,die_area_um2,11781.8
 mipg_enc,excepted_endpoints,0
 mipg_enc,exceptions,2
-mipg_enc,hold_slack_ns,0.008101
+mipg_enc,hold_slack_ns,0.008243
 mipg_enc,period_ns,0.68
-mipg_enc,power_mw,25.0287
-mipg_enc,setup_slack_ns,0.024978
+mipg_enc,power_mw,25.0335
+mipg_enc,setup_slack_ns,0.023059
 mipg_enc,synth_cells,20653
 mipg_enc,timed_endpoints,29680
-mipg_enc,wire_length_um,198399
+mipg_enc,wire_length_um,198528
