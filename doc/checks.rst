@@ -470,6 +470,12 @@ output-metadata SRAM, both corners' runs fail. Hold repair names its cells
 (``build/own/flat/clock_LEVEL_CORNER.rpt``) gives the count for each SRAM,
 the arrival at each macro and the earliest and latest register.
 
+The port registers' offset is printed, and no run fails on it. The
+specification bounds it at 30 ps at SS ("Clocks, resets and modes"), and
+the README compares the printed figure with that bound. The sign-off
+command's port-skew item holds the same registers to 34 ps (5% of the
+period) on its own extraction.
+
 A run fails when the database, the SPEF or the constraints can't be read,
 or a clock reaches no register. ``CLOCK_STAGE=cts`` reads the clock-tree
 database instead, with parasitics estimated from the placement, and always
@@ -490,11 +496,10 @@ Figure                           partition, SS partition, FF top, SS  top, FF
 
 The figures come from the final layouts of run top-30 and its encoder
 (enc-14), with their SPEF. The port registers of the top lie within 13.3
-ps of the mean arrival at SS, against sign-off's 34 ps (5% of the period),
-where top-19 had 30.5 ps, and 138 hold buffers feed the top's SRAM inputs
-(100 on top-19). The top's SRAM clock pins are reached 72.6 to 99.9 ps
-before the mean register arrival at SS and 28.2 to 46.5 ps before it at
-FF. The macro arrivals at the top include the partitions' clock pins,
+ps of the mean arrival at SS, where top-19 had 30.5 ps, and 138 hold
+buffers feed the top's SRAM inputs (100 on top-19). The top's SRAM clock
+pins are reached 72.6 to 99.9 ps before the mean register arrival at SS
+and 28.2 to 46.5 ps before it at FF. The macro arrivals at the top include the partitions' clock pins,
 which the tree reaches about 230 ps ahead of the top's registers to allow
 for the partitions' own latency. Each run took about 3 s at the partition
 and 10 s at the top.

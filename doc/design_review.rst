@@ -122,9 +122,10 @@ Plan review
      - low
      - Budgets count from the mean clock arrival. All port registers are in
        the top on one balanced branch with the pass-through flops.
-     - sign-off timing and clocks at both levels (enc-14 and top-30 passed
-       both), and port registers within 13.3 ps of the mean at SS on top-30
-       (clock reports)
+     - sign-off timing and clocks at both levels (passed on top-60 and
+       enc-21), and the clock report's port-register offset against the
+       specification's 30 ps at SS ("Clocks, resets and modes"), which
+       top-60 misses by 1.2 ps (integration notes, "Interfaces")
    * - R13
      - mipg_omd cannot reach the arbiter behind mem_wr1, because no top wire
        may cross u_enc_l23.

@@ -290,34 +290,34 @@ The clock pin is taken off before the tree is built. Afterwards the
 SRAM's clock gate is copied for it, with the same enable and test enable,
 and the copy is fed from the free tree at the net, with any delay buffers
 ahead of it, that puts the lead inside the window nearest 90 ps at SS.
-On the routed top of top-46 every SRAM is inside its window, and no SRAM
-input has a hold cell in its fan-in. Leads and slacks are in ps, from the
-clock report (SS and FF each in a session of its own). The most at SS is
-the lead that would leave 10 ps of setup slack, and the least at FF the
-larger of 40 ps and the lead that would leave 10 ps of hold slack:
+On the routed top every SRAM is inside its window, and no SRAM input has a
+hold cell in its fan-in. Leads and slacks are in ps, from the clock report
+of top-60 in clean-11 (SS and FF each in a session of its own). The most
+at SS is the lead that would leave 10 ps of setup slack, and the least at
+FF the larger of 40 ps and the lead that would leave 10 ps of hold slack:
 
 ============================== ======== =========== ======== ============ ======== =========
 SRAM                           Lead SS  Most at SS  Lead FF  Least at FF  Hold FF  Setup SS
 ============================== ======== =========== ======== ============ ======== =========
-``u_omd.u_md_sram``            88.5     449.4       50.9     40.0         25.6     370.9
-``u_rq.u_md_sram``             89.6     405.0       48.0     40.0         20.4     325.4
-``u_tbuf.g_slot[0].u_bank_a``  85.6     144.7       49.0     40.0         99.6     69.1
-``u_tbuf.g_slot[0].u_bank_b``  76.7     237.9       45.7     40.0         51.7     171.2
-``u_tbuf.g_slot[1].u_bank_a``  72.6     237.6       40.8     40.0         27.1     175.0
-``u_tbuf.g_slot[1].u_bank_b``  96.9     170.4       51.3     40.0         87.0     83.5
-``u_tbuf.g_slot[2].u_bank_a``  91.9     173.6       51.2     40.0         77.3     91.7
-``u_tbuf.g_slot[2].u_bank_b``  82.0     251.6       46.7     40.0         20.6     179.6
-``u_tbuf.g_slot[3].u_bank_a``  86.5     331.5       46.5     40.0         21.9     255.0
-``u_tbuf.g_slot[3].u_bank_b``  94.2     192.5       49.0     40.0         64.8     108.3
+``u_omd.u_md_sram``            84.6     381.4       46.3     40.0         21.7     306.8
+``u_rq.u_md_sram``             93.5     332.3       47.4     40.0         19.2     248.8
+``u_tbuf.g_slot[0].u_bank_a``  90.9     143.7       44.7     40.0         78.1     62.8
+``u_tbuf.g_slot[0].u_bank_b``  86.5     251.5       45.0     40.0         50.6     175.0
+``u_tbuf.g_slot[1].u_bank_a``  92.1     220.9       48.9     40.0         52.4     138.8
+``u_tbuf.g_slot[1].u_bank_b``  100.3    161.0       49.6     40.0         85.5     70.7
+``u_tbuf.g_slot[2].u_bank_a``  83.0     164.3       44.0     40.0         52.7     91.3
+``u_tbuf.g_slot[2].u_bank_b``  90.9     316.3       47.0     40.0         23.9     235.4
+``u_tbuf.g_slot[3].u_bank_a``  97.1     286.3       49.6     40.0         28.7     199.2
+``u_tbuf.g_slot[3].u_bank_b``  95.3     190.8       51.3     40.0         69.3     105.5
 ============================== ======== =========== ======== ============ ======== =========
 
-In the encoder the two SRAMs lead by 99.7 and 106.8 ps at SS and by 50.7
-and 52.4 ps at FF, with 30.2 ps of hold and 285.3 ps of setup slack on
-their inputs (top-46).
+In the encoder (enc-21) the two SRAMs lead by 100.4 and 107.1 ps at SS and
+by 51.1 and 52.4 ps at FF, with at least 29.6 ps of hold and 278.6 ps of
+setup slack on their inputs.
 
-The partition's own tree has a latency of 267 to 299 ps at SS, which its
-timing views carry. The top's tree reaches the partitions' clock pins that
-much earlier than its own registers. At the top the tree builder may also
+The partition's own tree has a latency of 232 to 250 ps at SS (enc-21),
+which its timing views carry. The top's tree reaches the partitions' clock
+pins that much earlier than its own registers. At the top the tree builder may also
 copy a clock gate, so that each copy drives a shallow subtree and sees the
 clock later. The pass-through gates take their enable from ``pt_in_valid``
 at half the cycle, and without copies they missed by 30 ps.

@@ -496,6 +496,11 @@ The two clocks are asynchronous. Uncertainty is 20 ps setup on clk, 35 ps on
 hclk and 8 ps hold on both, in both modes. The modes are func and shift. In
 shift, scan_en is 1 and both clock pins are driven at 100 MHz.
 
+Port registers and the pass-through flops sit on one balanced branch of the
+clk tree, within 30 ps of the mean register arrival at SS. The port budgets
+count from that mean arrival, so a port register that is clocked later or
+earlier than it takes the difference out of its port path.
+
 Crossings
 ~~~~~~~~~
 
