@@ -9,27 +9,20 @@ passing through it from west to east. Inside it, the encoder partition
 placed in the top. The integrator sees a single rectangle with its pins at
 the edges and its own power grid on M8 and M9.
 
-Every measured figure below names the run that made it. They come from the
-latest routed build, top-46, and its encoder, and from their sign-off on
-the clean-checkout build of the same layout (clean-2: top-signoff-9 and
-enc-signoff-14).
-
-The current layout is top-60, signed off from a clean checkout as clean-10
-(top-signoff-13 and enc-signoff-18: setup +21.4 ps, hold +4.5 ps and
-1.63% static drop at the top). It has the request and control units mended
-for the design review's rows P1 and P2, and the same pins, outline, grid
-and chains as top-46, with its encoder laid out again as enc-21 (run
-records "Top: two faults at the ports, mended and laid out again" and "Port
-budgets on the wires in hand, and the pass-through padding"). On it the
-port registers lie within 31.2 ps of the mean arrival at SS, over the
-specification's 30 ps, and 16.8 ps at FF (clock report on clean-10); the
-sign-off command's port-skew item reads 29.4 ps at SS.
+Every measured figure below names the run that made it, and every one
+comes from the current layout, top-60, with its encoder enc-21, except
+the example of the timers' difference under "Hand-off views", which comes
+from top-50, an earlier layout with the same pins, outline, grid and
+chains. Its
+sign-off from a clean checkout is clean-10 (top-signoff-13 and
+enc-signoff-18), and its release run clean-11 (top-signoff-14 and
+enc-signoff-19) rebuilt the same final layouts from another clean
+checkout.
 
 Outline and pins
 ----------------
 
-The outline was fixed at RTL freeze and has not changed since (top-30 to
-top-46).
+The outline was fixed at RTL freeze and has not changed since.
 
 ================ ========================== ============ ====================
 Level            Die (um)                   Area (um2)   Placed as
@@ -106,8 +99,12 @@ AHB-Lite are in the interface document. Every port has a register directly
 behind it in the top, and every valid/ready port has a two-entry skid
 buffer, so the block's ready outputs come straight from flops. These
 registers and the pass-through flops hang on one balanced branch of the
-clock tree and lie within 24.8 ps of the mean register arrival at SS and
-13.2 ps at FF (top-46), against the specification's 30 ps.
+clock tree, which the specification ("Clocks, resets and modes") holds
+within 30 ps of the mean register arrival at SS. On top-60 they lie within
+31.2 ps of it at SS and 16.8 ps at FF (clock report, clean-10), so the
+branch misses its bound by 1.2 ps at SS. The sign-off command's port-skew
+item, on its own extraction, reads 29.4 ps at SS against its limit of
+34 ps (top-signoff-13).
 
 Pass-through
 ------------
@@ -132,10 +129,10 @@ the width in from the east edge, which leaves the leg between them a whole
 cycle for about 235 um. Note that the neighbour may drive new data on
 every cycle, valid or not, and the input legs then switch on every cycle
 at every load of ours. The legs from the stage registers carry a repeater
-at least every 150 um. On top-46 the bus draws 9.35 mW at every load, 61%
-of the top's idle figure (power report, "What idle is made of"). A west
-neighbour that holds its data still while ``pt_in_valid`` is 0 saves most
-of what is left on the input legs.
+at least every 150 um. The bus draws 9.42 mW at idle and about the same at
+every load, 65% of the top's idle figure (power report, "What idle is made
+of"). A west neighbour that holds its data still while ``pt_in_valid`` is
+0 saves most of what is left on the input legs.
 
 The stage flops are on the scan chains like every other flop, so in the
 shift mode ``pt_out`` carries chain data. The east neighbour must ignore
@@ -157,26 +154,26 @@ qualified data cross between them (specification, "Crossings"). Every
 timing run also applies 5% OCV to cells and wires. The block's timing
 keeps only these uncertainties for the chip's jitter and for clock skew
 against the neighbours, so a worse clock eats into the block's slack. That
-slack was +26.9 ps of setup and +8.2 ps of hold over every corner and mode
-(top-signoff-9).
+slack is +21.4 ps of setup and +4.5 ps of hold over every corner and mode
+(top-signoff-13).
 
 The insertion delay from each clock pin to the block's registers comes
-from the clock report on the routed top of top-46, with its SPEF, late
-arrivals at SS and early ones at FF:
+from the clock report on the routed top, with its SPEF, late arrivals at
+SS and early ones at FF (clean-11):
 
 ===================================== ================== ==================
-Figure (top-46)                       SS                 FF
+Figure                                SS                 FF
 ===================================== ================== ==================
-``clk`` mean register arrival         427.7 ps           221.9 ps
-``clk`` register spread               40.0 ps            22.5 ps
-``clk`` earliest macro pin            172.6 ps           93.5 ps
-``clk`` at the SRAMs (estimate)       327.7 to 352.0 ps  170.3 to 180.8 ps
-``hclk`` mean register arrival        165.5 ps           86.4 ps
-``hclk`` register spread              6.1 ps             3.4 ps
+``clk`` mean register arrival         416.4 ps           217.6 ps
+``clk`` register spread               51.0 ps            24.9 ps
+``clk`` earliest macro pin            187.9 ps           101.2 ps
+``clk`` at the SRAMs (estimate)       314.4 to 331.0 ps  166.5 to 172.5 ps
+``hclk`` mean register arrival        136.7 ps           70.1 ps
+``hclk`` register spread              7.3 ps             4.6 ps
 ===================================== ================== ==================
 
 The earliest macro pins are the partitions' clock pins, which the top's
-tree reaches 243 to 255 ps ahead of its own registers at SS and 123 to 128
+tree reaches 226 to 229 ps ahead of its own registers at SS and 114 to 116
 ps at FF, to allow for the partitions' own trees.
 
 Each SRAM is clocked ahead of the registers that drive it, so that its hold
@@ -184,11 +181,11 @@ is met with no delay cell on its inputs. The window of that lead is set for
 each SRAM from its own paths (floorplan document, "SRAM clock lead"). At FF the lead
 must be at least 40 ps and leave 10 ps of hold slack on every input, with
 no hold cell in its fan-in. At SS it must leave 10 ps of setup slack on
-every input, and inside the window the flow aims at 90 ps. On top-46 every
-SRAM is inside its window. The leads are 72.6 to 96.9 ps at SS and 40.8 to
-51.3 ps at FF, the worst SRAM input has 69.1 ps of setup slack at SS and
-20.4 ps of hold slack at FF, and no SRAM input has a hold cell. These
-figures rest on the SRAMs' typical-only model, so they are estimates.
+every input, and inside the window the flow aims at 90 ps. Every SRAM of
+the top is inside its window. The leads are 83.0 to 100.3 ps at SS and 44.0
+to 51.3 ps at FF, the worst SRAM input has 62.8 ps of setup slack at SS and
+19.2 ps of hold slack at FF, and no SRAM input has a hold cell (clean-11).
+These figures rest on the SRAMs' typical-only model, so they are estimates.
 
 At the clock pins the integrator must give the following.
 
@@ -327,14 +324,14 @@ It counts 4 mW for each 64x256 SRAM (eight in the top and two in each
 partition) and 1 mW for each 256x32 SRAM (two in the top). A chip bump
 plan coarser than this, or SRAMs that draw more, is not covered.
 
-Sign-off's static drop on top-46 was 1.32% on VDD and 1.63% on VSS at the
-top (top-signoff-9) and 0.39% and 0.36% in the partition (enc-signoff-14),
+Sign-off's static drop is 1.26% on VDD and 1.63% on VSS at the top
+(top-signoff-14) and 0.39% and 0.36% in the partition (enc-signoff-19),
 against shares of 2.5% and 0.5%.
 
-Standard-cell power at TT, 0.7 V, 25 C is 107.79 mW at full load, 42.03 mW
-at quarter load and 15.69 mW at idle, on the routed netlists with their SPEF
-(top-46). These are estimates, because the SRAMs have typical-only models,
-and SRAM power comes on top of them.
+Standard-cell power at TT, 0.7 V, 25 C is 106.29 mW at full load, 41.70 mW
+at quarter load and 14.96 mW at idle, on the routed netlists with their
+SPEF (clean-10 and clean-11). These are estimates, because the SRAMs have
+typical-only models, and SRAM power comes on top of them.
 
 Routing layers and keep-outs
 ----------------------------
@@ -370,19 +367,18 @@ Level        Chains     Clock      Ports
 ============ ========== ========== =======================================
 
 Each partition's two chains join two of the top's ``clk`` chains as single
-links (chains 0, 1, 12 and 13 on top-30), so the chip sees 16 chains. The
-chains are stitched by location, each running north through one vertical
-band of the block and back south, so both of its ends lie near the south
-edge. On top-30 the top's chains held 208 to 4,320 flops, and the
-project checks document ("Scan shift") lists each one. On top-46 (clean-2)
-the shift simulation passed on all 18 chains of the routed netlists in
-4,367 cycles at the top, so its longest chain holds 4,303 flops.
+links (chains 0 and 1 through ``u_enc_l23``, 12 and 13 through
+``u_enc_l1``), so the chip sees 16 chains. The chains are stitched by
+location, each running north through one vertical band of the block and
+back south, so both of its ends lie near the south edge. They hold 209 to
+4,320 flops, 39,151 in all, and the shift simulation passed on all 18
+chains of the routed netlists in 4,384 cycles at the top (clean-11).
 
 In the shift mode ``scan_en`` is 1 and both clock pins run at 100 MHz. A
 bit that enters ``scan_in[k]`` comes out of ``scan_out[k]`` exactly one
 chain length of cycles later. The kit's scan flop has only an inverted
 output, so a chain with an odd count of flops and inverters returns the bit
-inverted (chains 2, 3, 7, 11 and 15 on top-30). Every clock gate has its
+inverted (chains 3, 4, 6, 7, 9, 10, 13, 14 and 15). Every clock gate has its
 test enable on ``scan_en``, so every gate is open during shift.
 
 ``scan_en`` is held by case analysis in both sign-off modes, so no setup is
@@ -452,8 +448,8 @@ largest gap.
 What the release does not cover
 -------------------------------
 
-The current layout is not a release. Five items stay open, as the README
-gives them under "Status":
+Release 1.2 (top-60) leaves five items open, as the README gives them under
+"Status":
 
 ==================== ===========================================================
 Item                 Figure
@@ -463,9 +459,8 @@ starting utilization 57.7% over all levels on the netlist at the floorplan,
                      RTL freeze (listed in ``signoff/pending``)
 idle power           14.1% of full load (clean-10), against the aim of at
                      least one point under the specification's limit of 15%
-port registers       31.2 ps from the mean clock arrival at SS (clock report,
-                     clean-10), against the specification's 30 ps; the
-                     sign-off command's port-skew item reads 29.4 ps
+port registers       1.2 ps over the specification's bound on the offset from
+                     the mean clock arrival at SS ("Interfaces")
 surviving mutants    six, none at the ports (testbench notes, "Surviving
                      mutants")
 size                 153,786 synthesized standard cells over all levels
@@ -476,9 +471,6 @@ size                 153,786 synthesized standard cells over all levels
 
 These were not made or not checked:
 
-- The tables of these notes by clock, by SRAM and by power group were made
-  on top-46 and not again on later layouts, except where another run is
-  named.
 - The kit's SRAMs have no layout, so they are empty cells in the hand-off
   GDS, and the chip must merge their layout. Their timing views are typical
   only, derated by 10% each way, so the timing through the SRAMs and the
@@ -487,9 +479,10 @@ These were not made or not checked:
   flow was run to connect its bumps to them as the drop analysis assumes.
 - Antennas are not checked, because the kit's LEF has no antenna rules.
   Sign-off does not judge the DRC markers in the rules that stock ASAP7
-  blocks break too (189,656 markers in 13 rules on top-signoff-9, 192,272
-  on top-signoff-11). The rows
-  are closed with fill cells, and no metal fill is drawn.
+  blocks break too (189,711 markers in 13 rules in the 171 of 851
+  windows that the deck ran on at the top, top-signoff-14, and 31,356 in
+  11 rules in 36 of 120 windows of the partition, enc-signoff-19). The rows are closed with fill cells, and no metal fill
+  is drawn.
 - No scan chain description and no test patterns go with the hand-off. The
   chain lengths and inversion of a routed netlist are written by
   ``make scan-shift``.

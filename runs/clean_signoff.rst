@@ -336,3 +336,49 @@ The port registers' offset of 31.2 ps at SS is over the architecture's
 without a bound, and the sign-off command's own item, on its own
 extraction, reads 29.4 ps against 34 ps. runs/signoff.csv is committed
 from this run.
+
+Clean-11: release 1.2 (top-60)
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+d11b8a4, which carries clean-10's record, with an empty build folder
+mounted at ``build/``, pinned to ten cores (``taskset -c 0-9 make -j 2``).
+The changes since commit 657c843 are documents, run records, the record
+and the pending file, none of them an input of a layout step. It started
+at 20:00 UTC and ended at 23:39 (3 h 39 min). The flow took 24 minutes to the hand-off
+views, the encoder's release run 19 and the top's 143 at eight threads,
+beside other work on the remaining five cores.
+
+.. code-block:: text
+
+   PASS  record       186 of 186 items passed, 0 s
+   SIGNOFF PASS mipg_enc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       188 of 188 items passed, 0 s
+   SIGNOFF PASS mipg: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  clocks: port_skew/func/SS/clk 0.029406 ns (at most 0.034), u_pt.stage_data[435]$_DFFE_PP_/CLK at 0.4171, mean 0.3877; 0 of 3770 port registers over
+
+The flow's final timing read the same as top-60's (+17.0 / +5.2 ps at the
+top, +18.6 / +8.8 ps in the encoder), and the top's sign-off figures equal
+clean-10's: +21.4 ps of setup, +4.5 ps of hold, 1.26% static drop on VDD
+and 1.63% on VSS, 202.47 mW. The project's checks that followed gave the
+same figures as in clean-10 (power 106.29 / 41.70 / 14.96 mW, flat timing
++17.0 ps of setup at SS and +5.2 ps of hold at FF, 4,384 scan cycles, port
+registers 31.2 ps from the mean at SS, hand-off read-back within 4.9 ps on
+52 paths). The make target ended with 2, only because the floorplan check
+failed on the listed starting utilization:
+
+.. code-block:: text
+
+   FAULT all levels: starting utilization 57.7%, 60.5% to 63.5% wanted
+   FIGURE floorplan_faults 1
+
+Commit d11b8a4 is release 1.2. Its documents still carried figures of
+top-46 in the integration notes and a power report cut short by an
+earlier edit; both were renewed on top-60 after this run, from its
+reports and from a build of the same commit with the same final DEFs.
+
+The lock check stands N/A in a clone outside the working folder, as in
+every clean-checkout run. The DRC deck ran on 171 of the top's 851
+windows and 36 of the encoder's 120, as the command draws them.

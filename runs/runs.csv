@@ -185,3 +185,5 @@ top-60,mipg,4,grt,-0.8,,9.8,,,80838,,112476,port_budget_wires.rst
 top-60,mipg,4,final,17.0,0.0,5.2,,0,80838,,112476,port_budget_wires.rst
 enc-signoff-18,mipg_enc,,signoff,23.1,0.0,8.2,,0,11547,,20655,clean_signoff.rst
 top-signoff-13,mipg,4,signoff,21.4,0.0,4.5,,0,80838,,112476,clean_signoff.rst
+enc-signoff-19,mipg_enc,,signoff,23.1,0.0,8.2,,0,11547,,20655,clean_signoff.rst
+top-signoff-14,mipg,4,signoff,21.4,0.0,4.5,,0,80838,,112476,clean_signoff.rst
